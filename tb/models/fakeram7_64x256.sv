@@ -1,0 +1,19 @@
+// Behavioural model of the 64x256 single-port line buffer macro.
+module fakeram7_64x256 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [5:0]  addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] mem [0:63];
+
+  // Output holds its last read through writes and idle cycles
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) mem[addr_in] <= wd_in;
+    if (ce_in && !we_in) rd_out <= mem[addr_in];
+  end
+
+endmodule

@@ -26,22 +26,76 @@
     "rtl/organetto_gsp.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "lite_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lite_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "organetto_gsp_tb",
-    "files": ["tb/organetto_gsp_tb.sv"],
+    "files": [
+      "tb/gsp_bench_if.sv",
+      "tb/gsp_bench_pkg.sv",
+      "tb/gsp_l2_model.sv",
+      "tb/gsp_lite_driver.sv",
+      "tb/gsp_bench.sv",
+      "tb/gsp_clock_controller.sv",
+      "tb/organetto_gsp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=formats"]
+    "plusargs": [
+      "+test=formats",
+      "+test=throughput",
+      "+test=workload",
+      "+test=core_reset",
+      "+test=lite_reset",
+      "+test=errors",
+      "+test=interleave",
+      "+test=ids",
+      "+test=shader",
+      "+test=registers",
+      "+test=random"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/gsp_ref.py",
-  "macros": ["fakeregfile_32x46", "fakeram7_64x256", "fakeregfile_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeram7_64x256",
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "group_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "group_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -180,6 +180,33 @@ module gsp_csr (
   assign clear_stray = lite_en && write_fire && aw_word == ADDR_ERR_STRAY[11:2];
   assign clear_resp = lite_en && write_fire && aw_word == ADDR_ERR_RESP[11:2];
 
+  // Events are counted one cycle late, because the group event comes straight from the ld_
+  // handshake and the 32-bit increment behind it does not fit in what is left of the cycle.
+  logic        group_seen;
+  logic        line_seen;
+  logic        hit_seen;
+  logic        miss_seen;
+  logic        stray_seen;
+  logic        resp_error_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_seen <= 1'b0;
+      line_seen <= 1'b0;
+      hit_seen <= 1'b0;
+      miss_seen <= 1'b0;
+      stray_seen <= 1'b0;
+      resp_error_seen <= 1'b0;
+    end else begin
+      group_seen <= ev_group;
+      line_seen <= ev_line;
+      hit_seen <= ev_hit;
+      miss_seen <= ev_miss;
+      stray_seen <= ev_stray;
+      resp_error_seen <= ev_resp_error;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       groups_count <= 32'd0;
@@ -189,18 +216,18 @@ module gsp_csr (
       stray_count <= 16'd0;
       resp_count <= 16'd0;
     end else begin
-      groups_count <= groups_count + 32'(ev_group);
-      lines_count <= lines_count + 32'(ev_line);
-      hits_count <= hits_count + 32'(ev_hit);
-      misses_count <= misses_count + 32'(ev_miss);
+      groups_count <= groups_count + 32'(group_seen);
+      lines_count <= lines_count + 32'(line_seen);
+      hits_count <= hits_count + 32'(hit_seen);
+      misses_count <= misses_count + 32'(miss_seen);
       if (clear_stray) begin
         stray_count <= 16'd0;
-      end else if (ev_stray && stray_count != 16'hFFFF) begin
+      end else if (stray_seen && stray_count != 16'hFFFF) begin
         stray_count <= stray_count + 16'd1;
       end
       if (clear_resp) begin
         resp_count <= 16'd0;
-      end else if (ev_resp_error && resp_count != 16'hFFFF) begin
+      end else if (resp_error_seen && resp_count != 16'hFFFF) begin
         resp_count <= resp_count + 16'd1;
       end
     end

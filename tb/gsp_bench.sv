@@ -1710,6 +1710,28 @@ package gsp_bench;
       if (l2.reads_of(line_x) != 1)
         fail($sformatf("the thirteenth group on a line did not hit the resident line (%0d reads)", l2.reads_of(line_x)));
 
+      // more than six records on lines of different sets, so the second waiter macro is read for each
+      for (int trial = 0; trial < 4; trial++) begin
+        l2.hold = 1'b1;
+        line_x = take_fresh_line(4);
+        groups.delete();
+        for (int n = 0; n < 8; n++) begin
+          g = new_group(n, 2'(rand_below(4)));
+          g.base = {line_x, 6'd0};
+          place_lane(g, 2 * n, line_x, random_byte(g.format, 1'b1));
+          if (n % 2 == 1)
+            place_lane(g, 2 * n + 1, line_x, random_byte(g.format, 1'b0));
+          random_dests(g);
+          issue(g);
+          groups.push_back(g);
+        end
+        foreach (groups[k])
+          wait_accepted(groups[k]);
+        tick(10);
+        l2.hold = 1'b0;
+        wait_quiet();
+      end
+
       // a line with four records, then a single-lane line whose beats interleave with it
       l2.latency_min = 6;
       l2.latency_max = 6;
@@ -1845,6 +1867,7 @@ package gsp_bench;
       longint last_beat;
       int shader_count;
       int lane;
+      int offset;
 
       // the shader takes every bank every cycle while groups are in flight
       l2.latency_min = 4;
@@ -1860,19 +1883,18 @@ package gsp_bench;
       wait_quiet();
       shader_mode = 0;
 
-      // a shader write to the other word of a row lands during the fill's read-modify-write
+      // a shader write to the other word of a row lands during the fill's read-modify-write, on every bank
       readback_default = 1'b0;
       l2.latency_min = 10;
       l2.latency_max = 10;
       l2.order_mode = 0;
-      for (int offset = 0; offset < 14; offset++) begin
+      for (int trial = 0; trial < 80; trial++) begin
+        offset = trial % 10;
         line = take_fresh_line(1);
-        word = 12'(rand32());
-        while (tile_pending[word] > 0 || tile_pending[word ^ 12'd1] > 0)
-          word = 12'(rand32());
+        word = tile_word(3'(trial / 10), 8'(rand32()), rand32() % 2 == 1);
         other = word ^ 12'd1;
         lane = rand_below(16);
-        g = new_group(offset % 16, FORMAT_FP32);
+        g = new_group(trial % 16, FORMAT_FP32);
         g.base = {line, 6'd0};
         place_lane(g, lane, line, 6'd4 * 6'(rand_below(16)));
         g.dest[lane] = word;
@@ -1896,6 +1918,29 @@ package gsp_bench;
           fail("a fill value lost to a shader write accepted before the fill could write");
         if (value != g.value[lane] && value != initial_value)
           fail($sformatf("word %0d reads %h, neither the fill %h nor the shader %h", word, value, g.value[lane], initial_value));
+      end
+
+      // a shader read of the row in each cycle around the fill, on every bank, which must not cost the fill its write
+      for (int trial = 0; trial < 64; trial++) begin
+        offset = 3 + trial % 8;
+        line = take_fresh_line(1);
+        word = tile_word(3'(trial / 8), 8'(rand32()), rand32() % 2 == 1);
+        lane = rand_below(16);
+        g = new_group(trial % 16, FORMAT_FP32);
+        g.base = {line, 6'd0};
+        place_lane(g, lane, line, 6'd4 * 6'(rand_below(16)));
+        g.dest[lane] = word;
+        issue(g);
+        while (!l2.last_beat_edge.exists(line))
+          tick();
+        last_beat = l2.last_beat_edge[line];
+        while (bench_cycle + 1 < last_beat + longint'(offset))
+          tick();
+        shader_read_row(tile_bank(word), tile_row(word));
+        wait_quiet();
+        read_word(word, value);
+        if (value != g.value[lane])
+          fail($sformatf("shader read %0d cycles after the last beat: word %0d reads %h, the fill wrote %h", offset, word, value, g.value[lane]));
       end
 
       // alternate shader writes to a row while its fill is in flight

@@ -130,37 +130,26 @@ Ingress and address
 
 The ingress register is a valid/ready slice with a registered ``ld_ready``. A request whose group ID is busy stays in the register, and the requests behind it wait. A group with an empty lane mask leaves the register without entering the address stage and pulses its fence bit in the next cycle.
 
-The address stage adds base and offset for each lane modulo 2^40 and registers the 34-bit line and 6-bit byte of each lane. As the request leaves the address stage its format, destinations and bytes are written to the group table, its lanes outstanding are set to the number of active lanes, and its ID becomes busy.
+The address stage adds base and offset for each lane modulo 2^40 and registers the 34-bit line and 6-bit byte of each lane. The ID becomes busy as the request leaves the ingress register. As the request leaves the address stage its format, destinations and bytes are written to the group table and its lanes outstanding are set to the number of active lanes.
 
 Sorter
 ~~~~~~
 
-The sorter is a Batcher odd-even merge sort of the 16 keys ``{inactive, line}``, ten compare-exchange layers in all, followed by duplicate removal and compaction. A compare-exchange layer on a 35-bit key costs about eight levels of logic (a magnitude comparator and a 2:1 mux), so a stage holds at most three layers.
+The sorter is a Batcher odd-even merge sort of the 16 keys, ten compare-exchange layers in all, followed by duplicate removal and compaction. Every lane of a group lies within 2^26 + 1 lines of ``base[39:6]``, so the key is ``{inactive, upper, line[26:0]}``, 29 bits, where ``upper`` marks the higher of the two 2^27-line blocks the group can touch (the wrap at 2^34 included). The order is still exactly ascending by line. Placed at SS, one layer costs about 0.5 ns, so a stage holds two layers.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - work
-     - levels (about)
-   * - 1
-     - layers 1 to 3
-     - 24
-   * - 2
-     - layers 4 to 6
-     - 24
-   * - 3
-     - layers 7 and 8
-     - 16
-   * - 4
-     - layers 9 and 10
-     - 16
-   * - 5
-     - duplicate flags against the previous entry, lane mask of each run, output slot of each first entry
-     - 20
+   * - 1 to 5
+     - two compare-exchange layers each
    * - 6
+     - duplicate flags against the previous entry, lane mask of each run, output slot of each first entry
+   * - 7
      - compaction of the first entries into ``sort_line`` and ``sort_lanes``
-     - 12
+
+A stall from the issue stage holds every stage at once. With the ingress and address registers, a request reaches ``sort_valid`` at least nine cycles after its ``ld_`` transfer.
 
 The output lists the unique lines in ascending order with disjoint lane masks.
 
@@ -220,7 +209,7 @@ The fence unit subtracts the lanes landed by each bank write (``land_count``) fr
 
 The pass-through has a stage at the west edge and one at the east edge. Both have no reset and no stall, and their data registers load only when the valid bit is set.
 
-``gsp_csr`` runs on ``lite_clk``. ``CTRL`` and ``L2_ATTR`` are read by the core domain in every cycle, and the counters and status live in the core domain and are read across the synchronous boundary. An ``INVALIDATE`` write becomes a one-cycle ``inval_req`` pulse in the core domain. A write to ``INVALIDATE`` while the core domain is in reset completes at once, because that reset has already dropped every line.
+``gsp_csr`` runs on ``lite_clk``. ``CTRL`` and ``L2_ATTR`` are read by the core domain in every cycle, and the counters and status live in the core domain and are read across the synchronous boundary. An ``INVALIDATE`` write becomes a one-cycle ``inval_req`` pulse in the core domain. The counters count a registered copy of each event, one cycle after it, because the group event comes straight from the ``ld_`` handshake late in the cycle. A write to ``INVALIDATE`` while the core domain is in reset completes at once, because that reset has already dropped every line.
 
 Unit boundaries
 ---------------
@@ -471,7 +460,7 @@ Lookup:
 * A match on a resident slot sends a fan-out job at once.
 * A match on a pending slot with fewer than 12 records appends a record for the group.
 * A match on a pending slot with 12 records stalls in M2 until the fill has turned the slot resident. The line then takes a resident job, or misses if the fill left the slot stale.
-* A line in M2 in the cycle after its slot's last beat was accepted sees the slot as the fill leaves it at the end of that cycle. It takes a resident job, or misses if the fill had an error. Records appended in earlier cycles are served by the fill.
+* A line that matches a pending slot in the cycle in which that slot's fill completes (the fill takes the record count in that same cycle) never appends. It takes a job on that fill's data at once, so it receives the data of the fill that is landing, as the interface states. When the fill had an error the group gets ``fence_error``. Records appended in earlier cycles are served by the fill. The pipeline model takes a stricter rule for a failed or stale fill (the line misses and reads again); both keep every record served exactly once.
 
 Allocation:
 
@@ -490,8 +479,8 @@ Fill, errors and invalidation:
 * The fill reads the waiter records only from the cycle after the last beat, so every append that its count includes has been written.
 * A fill whose beats carried an error response on either beat serves its records with the error flag, which sets ``fence_error`` of each waiting group, and leaves the slot stale.
 * With ``CTRL.keep_resident`` = 0 the fill leaves the slot stale, so it is freed after its last job. A line already resident when the bit is cleared stays resident.
-* An ``INVALIDATE`` makes every pending and resident slot stale at one edge, except a slot allocated in that same cycle. A read already outstanding still serves its records. The invalidation is complete at that edge, and ``inval_busy`` is high from ``inval_req`` until it.
-* A stray beat (no read in use on its ID) is dropped and never written to the line buffer.
+* An ``INVALIDATE`` makes every pending and resident slot stale at one edge. A read already outstanding still serves its records. ``inval_busy`` is high from ``inval_req`` until no stale slot is left, that is until the last job of every stale slot has read the line buffer and every stale read has landed.
+* A stray beat (its ID names a slot that has no read allocated) is dropped and never written to the line buffer. A slot counts as having its read from the edge after its allocation, before its AR is accepted. A beat for a read whose AR is still in the queue cannot come from a compliant L2, so the pipeline model's stricter rule (a read counts from its AR handshake) is not needed here.
 
 The Python reference model (``model/gsp_ref.py``) applies these rules at transaction level, with lookups, fills and fan-out as single events in the order the testbench gives them.
 
@@ -545,7 +534,7 @@ The bench reports ``FIGURE group_cycles X`` as the cycles per four-line group ov
 Peak workload
 ~~~~~~~~~~~~~
 
-The peak-workload run gives the activity for power and IR. Every lane scatters to its own line at one beat a cycle, and the pass-through toggles in every cycle. The shader accesses seven banks in every cycle, the free bank moves on every two cycles, and the fill destinations are spread evenly so that each fill's read-modify-write finds its bank free. The bench checks that every tile bank is active in every cycle.
+The peak-workload run gives the activity for power and IR. Every lane scatters to its own line at one beat a cycle, and the pass-through toggles in every cycle. The shader accesses seven banks in every cycle, the free bank moves on every two cycles, and the fill destinations are spread evenly so that each fill's read-modify-write finds its bank free. The bench cannot see fill accesses at the pins, so it does not check that every bank is active in every cycle. The shader side is checked, and the fill side is measured by each macro's duty in the power run.
 
 Line-buffer macro 0 is busy in every cycle of this run. Macro 1 is written only by last beats and is busy in half the cycles, since an all-miss run has no resident reads to fill the other half. Each macro's duty in the run is recorded, and every SRAM is charged at least the 4 mW of a macro accessed in every cycle (see Power).
 

@@ -480,7 +480,7 @@ Fill, errors and invalidation:
 * A fill whose beats carried an error response on either beat serves its records with the error flag, which sets ``fence_error`` of each waiting group, and leaves the slot stale.
 * With ``CTRL.keep_resident`` = 0 the fill leaves the slot stale, so it is freed after its last job. A line already resident when the bit is cleared stays resident.
 * An ``INVALIDATE`` makes every pending and resident slot stale at one edge. A read already outstanding still serves its records. ``inval_busy`` is high from ``inval_req`` until no stale slot is left, that is until the last job of every stale slot has read the line buffer and every stale read has landed.
-* A stray beat (its ID names a slot that has no read allocated) is dropped and never written to the line buffer. A slot counts as having its read from the edge after its allocation, before its AR is accepted. A beat for a read whose AR is still in the queue cannot come from a compliant L2, so the pipeline model's stricter rule (a read counts from its AR handshake) is not needed here.
+* A stray beat is dropped and never written to the line buffer. A beat is judged against the reads whose AR L2 had accepted before the edge that takes the beat, so a beat on the ID of a read still waiting on ``l2_ar``, or taken at that same edge, is a stray.
 
 The Python reference model (``model/gsp_ref.py``) applies these rules at transaction level, with lookups, fills and fan-out as single events in the order the testbench gives them.
 

@@ -15,6 +15,8 @@ module gsp_fill (
   // MERGE TABLE
   input  logic           miss_valid,
   input  logic [5:0]     miss_slot,
+  input  logic           ar_accept,     // an AR handshake on l2_
+  input  logic [5:0]     ar_accept_slot,
   input  logic           res_valid,
   input  logic [5:0]     res_slot,
   input  logic [3:0]     res_group,
@@ -94,9 +96,24 @@ module gsp_fill (
   end
 
   // READ STATE PER SLOT
-  logic [63:0] read_pending;  // read issued, last beat not yet in
+  logic [63:0] read_pending;  // AR accepted by L2, last beat not yet in
   logic [63:0] first_seen;    // first beat written to the line buffer
   logic [63:0] line_error;    // kept after the fill until the slot is allocated again
+
+  logic       ar_taken;
+  logic [5:0] ar_taken_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_taken <= 1'b0;
+    end else begin
+      ar_taken <= ar_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ar_taken_slot <= ar_accept_slot;
+  end
 
   logic beat_known;
   logic beat_first;
@@ -128,9 +145,15 @@ module gsp_fill (
       end
 
       if (miss_valid) begin
-        read_pending[miss_slot] <= 1'b1;
         first_seen[miss_slot] <= 1'b0;
         line_error[miss_slot] <= 1'b0;
+      end
+
+      // A beat counts only if L2 had taken the read's address before the edge that takes
+      // the beat, so a beat on the ID of a read still waiting on l2_ar, or taken at that
+      // same edge, is a stray.
+      if (ar_taken) begin
+        read_pending[ar_taken_slot] <= 1'b1;
       end
     end
   end

@@ -449,6 +449,8 @@ module organetto_gsp #(
     .l2_rlast        (l2_rlast),
     .miss_valid      (miss_valid),
     .miss_slot       (miss_slot),
+    .ar_accept       (l2_arvalid_unit && l2_arready_open),
+    .ar_accept_slot  (l2_arid),
     .res_valid       (res_valid),
     .res_slot        (res_slot),
     .res_group       (res_group),

@@ -1370,6 +1370,7 @@ package gsp_bench;
       wait_quiet();
       dump_tile();
       check_counters("after third core reset");
+      case_reset_old_beats();
     endtask
 
     // Queues groups until one has waited at ld_ for eight cycles, and returns that one.
@@ -1475,6 +1476,31 @@ package gsp_bench;
       if (l2.reads_of(resident_pool[0]) != reads_before + 1)
         fail("a line stayed resident through an invalidation that a lite reset interrupted");
       check_counters("after lite resets");
+
+      // reset falling after write data was taken, while the address is still offered, which must not complete the write
+      l2.inject_stray(2);
+      tick(20);
+      csr_read(REG_ERR_STRAY, data);
+      if (data == 0 || data != l2.strays_taken)
+        fail($sformatf("ERR_STRAY %0d before the reset, expected %0d", data, l2.strays_taken));
+      lite.write_data_only(32'h0);
+      vif.cfg_awaddr = REG_ERR_STRAY;
+      vif.cfg_awvalid = 1'b1;
+      @(posedge vif.core_clk);
+      #(skew_ns / 2.0);
+      vif.lite_rst_n = 1'b0;
+
+      // a manager on a synchronous reset drops its request at its first edge in reset
+      lite.next_edge();
+      lite.abandon();
+      repeat (2)
+        @(posedge vif.lite_clk);
+      @(posedge vif.core_clk);
+      #(skew_ns / 2.0);
+      vif.lite_rst_n = 1'b1;
+      expect_ctrl = CTRL_DEFAULT;
+      csr_expect(REG_ERR_STRAY, data);
+      csr_expect(REG_CTRL, CTRL_DEFAULT);
       dump_tile();
     endtask
 
@@ -1621,6 +1647,7 @@ package gsp_bench;
         fail("an empty group on a busy ID fenced before the earlier group with its ID");
       if (l2.last_ar_cycle[e.lines[0]] < a.fence_cycle)
         fail("a group behind a request waiting on a busy ID read L2 before that ID was free");
+      case_stray_at_ar();
       dump_tile();
       check_counters("errors");
     endtask
@@ -1781,6 +1808,8 @@ package gsp_bench;
         if (l2.reads_of(line_x) != 1)
           fail($sformatf("request %0d cycles after the read of its line made a second read", offset));
       end
+      case_same_set_stall();
+      case_completion_append();
       dump_tile();
     endtask
 
@@ -1967,6 +1996,36 @@ package gsp_bench;
         wait_quiet();
         read_word(other, value);
         read_word(word, value);
+      end
+
+      // the shader takes a bank in every other cycle, which must leave a single-word fill room to land
+      for (int trial = 0; trial < 16; trial++) begin
+        line = take_fresh_line(1);
+        word = tile_word(3'(trial % 8), 8'(rand32()), rand32() % 2 == 1);
+        lane = rand_below(16);
+        g = new_group(trial % 16, 2'(rand_below(4)));
+        g.base = {line, 6'd0};
+        place_lane(g, lane, line, random_byte(g.format, 1'b1));
+        g.dest[lane] = word;
+        issue(g);
+        shader_count = 0;
+        while (!g.fenced && shader_count < 200) begin
+          if (shader_count % 2 == trial / 8) begin
+            if (chance(50))
+              shader_read_row(tile_bank(word), 8'(rand32()));
+            else
+              shader_write_row(tile_bank(word), tile_row(word) ^ 8'(1 + rand_below(255)), {rand32(), rand32()});
+          end
+          tick();
+          shader_count++;
+        end
+        if (!g.fenced)
+          fail($sformatf("fill to bank %0d did not land in %0d cycles with the shader on that bank in every other cycle",
+                         tile_bank(word), shader_count));
+        wait_quiet();
+        read_word(word, value);
+        if (value != g.value[lane])
+          fail($sformatf("word %0d reads %h after a fill beside alternate shader accesses, the fill wrote %h", word, value, g.value[lane]));
       end
 
       // a shader write to a word whose fill is still at L2 loses to the fill
@@ -2284,6 +2343,377 @@ package gsp_bench;
         tick(rand_below(30));
       end
       random_config_busy = 1'b0;
+    endtask
+
+    // MODEL COUNTEREXAMPLES
+    function logic [4:0] line_set(input logic [33:0] line);
+      logic [4:0] set;
+      set = '0;
+      for (int k = 0; k < 34; k += 5)
+        set = set ^ 5'(line >> k);
+      return set;
+    endfunction
+
+    // Returns an unused line on a 128-line boundary, so that it, base ^ 'h21 and base ^ 'h42 share a set.
+    function logic [33:0] take_set_base();
+      logic [33:0] line;
+      line = take_fresh_line(256);
+      return (line + 34'd128) & ~34'd127;
+    endfunction
+
+    // Puts one lane on each line, every destination in one tile bank.
+    function Group one_bank_group(input int id, input logic [33:0] lines [$], input logic [2:0] bank);
+      Group g;
+      logic [11:0] word;
+      g = new_group(id, FORMAT_FP32);
+      g.base = {lines[0], 6'd0};
+      foreach (lines[i]) begin
+        place_lane(g, i, lines[i], 6'(4 * rand_below(16)));
+        do
+          word = 12'(rand32());
+        while (tile_bank(word) != bank || !word_free(g, word, i));
+        g.dest[i] = word;
+      end
+      return g;
+    endfunction
+
+    // Drives one beat on l2_r while the L2 model presents none, in the first cycle with l2_rready
+    // high. With take_ar set, l2_arready is raised in that cycle too, so the AR waiting on l2_ar
+    // and the beat are taken at one edge.
+    task drive_beat(input logic [5:0] id, input bit last, input bit take_ar);
+      int waited;
+      waited = 0;
+      do begin
+        @(posedge vif.core_clk);
+        #(skew_ns * 2.0);
+        waited++;
+        if (waited > 100) begin
+          fail("bench: l2_rready stayed low, the directed beat was not driven");
+          return;
+        end
+      end while (!vif.l2_rready);
+      if (take_ar && !(vif.l2_arvalid && vif.l2_arid == id))
+        fail($sformatf("bench: no AR with ID %0d waiting for the directed beat", id));
+      note($sformatf("directed beat id %0d %s%s", id, last ? "last" : "first", take_ar ? " with its AR" : ""));
+      vif.l2_rvalid = 1'b1;
+      vif.l2_rid = id;
+      vif.l2_rlast = last;
+      vif.l2_rresp = RESP_OKAY;
+      for (int k = 0; k < 256; k += 32)
+        vif.l2_rdata[k +: 32] = rand32();
+      if (take_ar)
+        vif.l2_arready = 1'b1;
+      @(monitor_done);
+    endtask
+
+    // Counterexample "Stalled line after the eviction of its own line" of the Organetto-GSP merge
+    // table model. Lines A, B and C share a set. C evicts A, and a request for A right behind C then
+    // finds both ways in use and stalls. It must read A again, never take C's data.
+    task case_same_set_stall();
+      for (int variant = 0; variant < 3; variant++)
+        same_set_stall(variant);
+    endtask
+
+    task same_set_stall(input int variant);
+      logic [33:0] line_a;
+      logic [33:0] line_b;
+      logic [33:0] line_c;
+      logic [33:0] block;
+      logic [33:0] others [$];
+      Group g;
+      Group c_group;
+      Group a_group;
+      int reads_a;
+      $display("model case: same-set stall, variant %0d", variant);
+      line_a = take_set_base();
+      line_b = line_a ^ 34'h21;
+      line_c = line_a ^ 34'h42;
+      l2.order_mode = 0;
+      l2.latency_min = 6;
+      l2.latency_max = 6;
+
+      // A resident with no job in flight
+      issue(coalesced_group(1, FORMAT_FP32, line_a));
+      wait_quiet();
+
+      // B pending, or B resident and either 31 reads held on other sets or a job of B held
+      if (variant == 0) begin
+        l2.latency_min = 200;
+        l2.latency_max = 200;
+        issue(coalesced_group(2, FORMAT_FP16, line_b));
+        wait_reads(1);
+      end else begin
+        issue(coalesced_group(2, FORMAT_FP16, line_b));
+        wait_quiet();
+      end
+
+      if (variant == 1) begin
+        block = take_fresh_line(64);
+        block = (block + 34'd32) & ~34'd31;
+        for (int k = 0; k < 32; k++)
+          if (line_set(block + 34'(k)) != line_set(line_a))
+            others.push_back(block + 34'(k));
+        l2.latency_min = 250;
+        l2.latency_max = 250;
+        g = new_group(6, FORMAT_FP32);
+        g.base = {others[0], 6'd0};
+        for (int i = 0; i < 16; i++)
+          place_lane(g, i, others[i], 6'(4 * i));
+        random_dests(g);
+        issue(g);
+        g = new_group(7, FORMAT_FP32);
+        g.base = {others[0], 6'd0};
+        for (int i = 0; i < 15; i++)
+          place_lane(g, i, others[16 + i], 6'(4 * i));
+        random_dests(g);
+        issue(g);
+        wait_reads(31);
+      end
+
+      // the shader holds every bank, so single-lane jobs to bank 0 fill the fan-out and B's job waits
+      if (variant == 2) begin
+        shader_mode = 2;
+        shader_write_percent = 0;
+        l2.latency_min = 2;
+        l2.latency_max = 2;
+        block = take_fresh_line(64);
+        for (int k = 0; k < 64 && others.size() < 16; k++)
+          if (line_set(block + 34'(k)) != line_set(line_a))
+            others.push_back(block + 34'(k));
+        issue(one_bank_group(6, others, 3'd0));
+        tick(80);
+        g = coalesced_group(5, FORMAT_SNORM8, line_b);
+        issue(g);
+        wait_accepted(g);
+        tick(20);
+      end
+
+      // C and then A, back to back
+      l2.latency_min = 6;
+      l2.latency_max = 6;
+      reads_a = l2.reads_of(line_a);
+      c_group = coalesced_group(3, FORMAT_UNORM8, line_c);
+      issue(c_group);
+      a_group = coalesced_group(4, FORMAT_FP32, line_a);
+      issue(a_group);
+      wait_accepted(a_group);
+      if (a_group.accept_edge != c_group.accept_edge + 1)
+        fail($sformatf("same-set stall, variant %0d: the groups on C and A were not accepted back to back", variant));
+      if (variant == 2) begin
+        tick(60);
+        shader_mode = 0;
+      end
+      wait_group(a_group, 1000);
+      wait_quiet();
+      if (l2.reads_of(line_a) != reads_a + 1)
+        fail($sformatf("same-set stall, variant %0d: line A read %0d times after C evicted it, expected once", variant,
+                       l2.reads_of(line_a) - reads_a));
+      else if (l2.last_ar_cycle[line_a] <= l2.last_ar_cycle[line_c])
+        fail($sformatf("same-set stall, variant %0d: the new read of A went out before the read of C", variant));
+      if (l2.reads_of(line_c) != 1)
+        fail($sformatf("same-set stall, variant %0d: line C read %0d times, expected once", variant, l2.reads_of(line_c)));
+    endtask
+
+    // Counterexample "Append in the cycle of the fill completion" of the Organetto-GSP merge table
+    // model. A second group on line A is looked up from two cycles before to two cycles after the
+    // cycle in which A's last beat is in the R register, with a clean and with an error last beat.
+    // Its lookup cycle is found from the first group, whose AR leaves two cycles after its lookup.
+    task case_completion_append();
+      for (int error = 0; error < 2; error++)
+        for (int delta = -2; delta <= 2; delta++)
+          completion_append(delta, error == 1);
+    endtask
+
+    task completion_append(input int delta, input bit error);
+      logic [33:0] line;
+      Group first;
+      Group second;
+      longint depth;
+      longint lookup;
+      longint release_cycle;
+      int waited;
+      bit second_error;
+      $display("model case: append in the cycle of the fill completion, delta %0d, error %0d", delta, error);
+      line = take_fresh_line(1);
+      l2.order_mode = 0;
+      l2.latency_min = 0;
+      l2.latency_max = 0;
+      l2.hold = 1'b1;
+      if (error)
+        l2.error_plan[line] = 2;
+
+      // the first group misses and its read waits at L2
+      first = coalesced_group(8, 2'(rand_below(4)), line);
+      first.expect_error = error ? 1 : 0;
+      issue(first);
+      wait_accepted(first);
+      waited = 0;
+      while (l2.reads_of(line) == 0 && waited < 200) begin
+        tick();
+        waited++;
+      end
+      if (l2.reads_of(line) == 0) begin
+        fail("completion append: the first group made no read");
+        return;
+      end
+      depth = l2.last_ar_cycle[line] - 2 - first.accept_edge;
+
+      // the second group, with its lookup delta cycles after the fill completes
+      second = new_group(9, 2'(rand_below(4)));
+      second.base = {line, 6'd0};
+      for (int i = 0; i < 16; i++)
+        if (rand_below(2) == 1 || i == 7)
+          place_lane(second, i, line, random_byte(second.format, 1'b0));
+      random_dests(second);
+
+      // either outcome is allowed for a lookup in the error fill's own cycle, and is checked below
+      second.expect_error = !error ? 0 : delta < 0 ? 1 : delta > 0 ? 0 : -1;
+      issue(second);
+      wait_accepted(second);
+      lookup = second.accept_edge + depth;
+      release_cycle = lookup - longint'(delta) - 3;
+      if (bench_cycle > release_cycle) begin
+        fail($sformatf("completion append: lookup in cycle %0d is too close to release the beats", lookup));
+        l2.hold = 1'b0;
+        return;
+      end
+      while (bench_cycle < release_cycle)
+        tick();
+      l2.hold = 1'b0;
+      waited = 0;
+      while (!l2.last_beat_edge.exists(line) && waited < 100) begin
+        tick();
+        waited++;
+      end
+      if (!l2.last_beat_edge.exists(line) || l2.last_beat_edge[line] != lookup - longint'(delta))
+        fail($sformatf("completion append: last beat not taken at the planned edge %0d", lookup - longint'(delta)));
+
+      // fence_error is seen in the cycle in which the monitor marks the fence
+      waited = 0;
+      second_error = 1'b0;
+      while (!second.fenced && waited < 400) begin
+        tick();
+        waited++;
+        if (second.fenced)
+          second_error = vif.fence_error[second.id];
+      end
+      if (!second.fenced)
+        fail($sformatf("completion append, delta %0d, error %0d: the second group got no fence", delta, error));
+      wait_quiet();
+
+      // with an error the second group shares the read before the fill and misses after it
+      if (!error && l2.reads_of(line) != 1)
+        fail($sformatf("completion append, delta %0d: clean line read %0d times", delta, l2.reads_of(line)));
+      if (error && delta < 0 && l2.reads_of(line) != 1)
+        fail($sformatf("completion append, delta %0d: a group looked up before the error fill read the line again", delta));
+      if (error && delta > 0 && l2.reads_of(line) != 2)
+        fail($sformatf("completion append, delta %0d: a group looked up after the error fill was not read again", delta));
+      if (error && delta == 0 && second_error != (l2.reads_of(line) == 1))
+        fail($sformatf("completion append: fence_error %b with %0d reads of the line", second_error, l2.reads_of(line)));
+      if (error && delta == 0)
+        $display("completion append: lookup in the error fill's cycle %s", second_error ? "took the fill with its error" : "read the line again");
+    endtask
+
+    // Counterexample "Stray beat at the edge that takes the AR" of the Organetto-GSP merge table
+    // model. A beat on an ID whose AR is taken at the same edge, or still waits on l2_ar, belongs
+    // to no read. It is counted in ERR_STRAY and the read's own beats fill the line.
+    task case_stray_at_ar();
+      logic [33:0] line;
+      logic [31:0] strays_before;
+      logic [5:0] id;
+      Group g;
+      int waited;
+      for (int variant = 0; variant < 2; variant++) begin
+        $display("model case: stray beat at the AR, variant %0d", variant);
+        csr_read(REG_ERR_STRAY, strays_before);
+        line = take_fresh_line(1);
+        l2.order_mode = 0;
+        l2.latency_min = 4;
+        l2.latency_max = 4;
+        l2.hold = 1'b1;
+        l2.arready_block = 1'b1;
+        g = new_group(12, FORMAT_FP32);
+        g.base = {line, 6'd0};
+        for (int i = 0; i < 16; i++)
+          place_lane(g, i, line, 6'(4 * i));
+        random_dests(g);
+        issue(g);
+        waited = 0;
+        while (!(vif.l2_arvalid && vif.l2_araddr[39:6] == line) && waited < 200) begin
+          tick();
+          waited++;
+        end
+        if (waited == 200)
+          fail("stray at AR: the read never reached l2_ar");
+        id = vif.l2_arid;
+        if (variant == 0) begin
+          drive_beat(id, 1'b0, 1'b1);
+        end else begin
+          tick(3);
+          drive_beat(id, 1'b0, 1'b0);
+          tick(3);
+        end
+        l2.arready_block = 1'b0;
+        tick(4);
+        if (l2.reads_of(line) != 1)
+          fail("stray at AR: the read was not taken on l2_ar");
+        l2.hold = 1'b0;
+        wait_group(g);
+        wait_quiet();
+        csr_expect(REG_ERR_STRAY, strays_before + 1);
+      end
+    endtask
+
+    // Counterexample "L2 keeps its reads over a core reset" of the Organetto-GSP merge table model.
+    // The L2 model is reset with the block, and beats on IDs that had reads before the reset are
+    // returned anyway. Each is counted in ERR_STRAY, no lane lands, and the lines are read again.
+    task case_reset_old_beats();
+      Group g;
+      Group again;
+      int ids [$];
+      int reads_before [$];
+      $display("model case: old beats after a core reset");
+      l2.order_mode = 0;
+      l2.latency_min = 4;
+      l2.latency_max = 4;
+      l2.hold = 1'b1;
+      g = distinct_line_group(1, FORMAT_FP32, 16'h00FF, 1);
+      issue(g);
+      wait_reads(8);
+      foreach (l2.reads[k])
+        ids.push_back(l2.reads[k].id);
+      tick(4);
+      pulse_core_reset(2);
+      l2.hold = 1'b0;
+      wait_core_up();
+      tick(2);
+
+      // both beats on two old IDs, a last beat alone and a first beat alone on two more
+      drive_beat(6'(ids[0]), 1'b0, 1'b0);
+      drive_beat(6'(ids[0]), 1'b1, 1'b0);
+      drive_beat(6'(ids[1]), 1'b0, 1'b0);
+      drive_beat(6'(ids[1]), 1'b1, 1'b0);
+      drive_beat(6'(ids[2]), 1'b1, 1'b0);
+      drive_beat(6'(ids[3]), 1'b0, 1'b0);
+      tick(30);
+      csr_expect(REG_ERR_STRAY, 6);
+
+      // the same lines after the reset come from new reads
+      again = new_group(1, FORMAT_FP32);
+      again.base = g.base;
+      for (int i = 0; i < 16; i++) begin
+        again.mask[i] = g.mask[i];
+        again.offset[i] = g.offset[i];
+        again.dest[i] = g.dest[i];
+      end
+      foreach (g.lines[k])
+        reads_before.push_back(l2.reads_of(g.lines[k]));
+      issue(again);
+      wait_quiet();
+      foreach (g.lines[k])
+        if (l2.reads_of(g.lines[k]) != reads_before[k] + 1)
+          fail($sformatf("line %h not read again after the old beats", g.lines[k]));
+      dump_tile();
     endtask
 
     // RUN

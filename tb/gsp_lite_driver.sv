@@ -146,6 +146,29 @@ package gsp_lite_driver;
       vif.cfg_awvalid = 1'b0;
     endtask
 
+    // Sends write data alone and leaves the transfer half done.
+    task write_data_only(input logic [31:0] data);
+      int wait_cycles;
+      wait_cycles = 0;
+      next_edge();
+      vif.cfg_wdata = data;
+      vif.cfg_wstrb = 4'hF;
+      vif.cfg_wvalid = 1'b1;
+      forever begin
+        mid_cycle();
+        if (vif.cfg_wready)
+          break;
+        wait_cycles++;
+        if (wait_cycles > 200) begin
+          fail("cfg write data not accepted in 200 lite cycles");
+          return;
+        end
+        next_edge();
+      end
+      next_edge();
+      vif.cfg_wvalid = 1'b0;
+    endtask
+
     // Completes a write but leaves its response untaken.
     task write_without_response(input logic [11:0] address, input logic [31:0] data);
       bit address_done;

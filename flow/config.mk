@@ -1,0 +1,68 @@
+export DESIGN_NAME = organetto_gsp
+export PLATFORM = asap7
+
+GSP_FLOW := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+GSP_ROOT := $(patsubst %/,%,$(dir $(GSP_FLOW)))
+GSP_DESIGN_JSON := $(GSP_ROOT)/design.json
+GSP_MACROS = fakeregfile_32x46 fakeram7_64x256 fakeregfile_128x64 fakeram_256x64
+
+# Reads one variable of flow/settings.tcl, the floorplan targets that the checks share.
+gsp_setting = $(if $(1),$(shell echo 'source $(GSP_FLOW)/settings.tcl; puts [set ::gsp::$(1)]' | tclsh))
+
+# SOURCES
+export VERILOG_FILES := $(addprefix $(GSP_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GSP_DESIGN_JSON)))
+export SDC_FILE = $(GSP_ROOT)/constraints/func.sdc
+export GSP_SDC = $(SDC_FILE)
+
+# The flow times shift paths too, so that hold repair covers them.
+export GSP_SCAN_EN_FREE = 1
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(foreach macro,$(GSP_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(GSP_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+export LAYER_PARASITICS_FILE = $(GSP_FLOW)/setup.tcl
+
+# SYNTHESIS
+# The stock adder map (FAx1, HAxp5) and Yosys' generic ABC pass are left out, because both
+# cost timing at this clock. ORFS maps the netlist to the Liberty cells afterwards.
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+export DIE_AREA := 0 0 $(call gsp_setting,die_width) $(call gsp_setting,die_height)
+export CORE_AREA := $(call gsp_setting,core_x0) $(call gsp_setting,core_y0) $(call gsp_setting,core_x1) $(call gsp_setting,core_y1)
+export PRE_FLOORPLAN_TCL = $(GSP_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(GSP_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X := $(call gsp_setting,halo_x)
+export MACRO_ROWS_HALO_Y := $(call gsp_setting,halo_y)
+export PDN_TCL = $(GSP_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER := $(call gsp_setting,min_routing_layer)
+export MAX_ROUTING_LAYER := $(call gsp_setting,max_routing_layer)
+
+# PLACEMENT
+export IO_PLACER_H := $(call gsp_setting,pin_layer_ew)
+export IO_PLACER_V := $(call gsp_setting,pin_layer_ns)
+export PRE_IO_PLACEMENT_TCL = $(GSP_FLOW)/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GSP_FLOW)/place.tcl
+export PRE_DETAIL_PLACE_TCL = $(GSP_FLOW)/legalize.tcl
+export POST_DETAIL_PLACE_TCL = $(GSP_FLOW)/place_report.tcl
+export PLACE_DENSITY := $(call gsp_setting,place_density)
+
+# Routability-driven placement reran global placement eight times for a 2 % drop in the
+# congestion estimate and took most of the stage, so it is off.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# REPORTS
+# Each stage's metrics report takes minutes at this size, so placement writes its own summary.
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+export POST_CTS_TCL = $(GSP_FLOW)/cts.tcl

@@ -1,0 +1,90 @@
+# PHYSICAL FLOW
+# OpenROAD-flow-scripts runs each stage under build/flow. A stage is redone when the content
+# of its inputs changes: each stage depends on a hash file that is rewritten only when the
+# hash of those inputs differs from the last one.
+
+NUM_CORES ?= 8
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/organetto_gsp/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/organetto_gsp/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+
+# The platform's dont-use list is replaced here, on make's command line, because the
+# platform sets it unconditionally. DFFHQx4 has no scan twin. SLVT is left to timing repair.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_DONT_USE_SYNTH := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(MAKE) -j1 --no-print-directory \
+  --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(NUM_CORES)
+
+FLOW_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+FLOW_SYNTH_INPUTS := design.json $(FLOW_RTL) constraints/func.sdc
+FLOW_FLOORPLAN_INPUTS := constraints/func.sdc flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
+  flow/macros.tcl flow/pdn.tcl $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc
+FLOW_PLACE_INPUTS := constraints/func.sdc flow/settings.tcl flow/setup.tcl flow/pins.tcl \
+  flow/place.tcl flow/legalize.tcl flow/place_report.tcl $(FLOW_STAMPS)/floorplan.hash
+
+# Prints the settings of flow/config.mk that a stage reads: those above the first section and
+# those in the sections named in $(1). Comments and blank lines are left out.
+flow_config = awk -v sections='|$(1)|' '/^\# [A-Z][A-Z ]*$$/ { inside = index(sections, "|" substr($$0, 3) "|") > 0; named = 1 } (!named || inside) && NF && !/^\#/' flow/config.mk
+
+# $(1) tool version command, $(2) sections of flow/config.mk, $(3) other settings, $(4) input files
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ $(1); $(call flow_config,$(2)); echo '$(3)'; sha256sum $(4); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: synth floorplan place place-picture bump-map bump-map-check flow-clean FORCE
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# SYNTHESIS
+$(FLOW_STAMPS)/synth.hash: FORCE
+	$(call flow_stamp,yosys -V,SOURCES|LIBRARIES|SYNTHESIS,$(FLOW_DONT_USE_SYNTH),$(FLOW_SYNTH_INPUTS))
+
+# A constraint that matches nothing is only a warning to OpenSTA, so the log is searched.
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.hash
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_SYNTH)' clean_synth
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_SYNTH)' do-yosys-canonicalize do-yosys do-1_synth
+	@if grep -n 'STA-[0-9]*\].*not found' $(FLOW_LOGS)/1_synth.log; then \
+	  echo "constraints/func.sdc names objects that do not exist"; rm -f $@; exit 1; fi
+
+# FLOORPLAN
+$(FLOW_STAMPS)/floorplan.hash: $(FLOW_RESULTS)/1_synth.odb FORCE
+	$(call flow_stamp,openroad -version,SOURCES|LIBRARIES|FLOORPLAN|REPORTS,$(FLOW_DONT_USE) $(NUM_CORES),$(FLOW_FLOORPLAN_INPUTS))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.hash
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_floorplan
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-floorplan
+
+# PLACEMENT
+$(FLOW_STAMPS)/place.hash: $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	$(call flow_stamp,openroad -version,SOURCES|LIBRARIES|PLACEMENT|REPORTS,$(FLOW_DONT_USE) $(NUM_CORES),$(FLOW_PLACE_INPUTS))
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.hash
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_place
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place
+
+# PICTURE
+FLOW_PICTURE := runs/placement.png
+
+place-picture: $(FLOW_RESULTS)/3_place.odb
+	cd $(FLOW_WORK) && GSP_PICTURE_ODB=$< GSP_PICTURE_PNG=$(FLOW_WORK)/placement.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(NUM_CORES) $(CURDIR)/flow/picture.tcl
+	convert $(FLOW_WORK)/placement.png -resize 800x -colors 64 PNG8:$(FLOW_PICTURE)
+
+# BUMP MAP
+bump-map:
+	python3 scripts/bump_map.py flow/bump_map.toml
+
+bump-map-check:
+	python3 scripts/bump_map.py --check flow/bump_map.toml
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
+
+FORCE:

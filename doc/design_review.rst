@@ -126,8 +126,8 @@ The corrected plan was reviewed again in the same way. These cases changed the a
      - The second of two same-set lines takes the bypassed tag in M2 but stalls there. When it resumes, the bypass register holds another line's data and the stale tag read gives a false hit.
      - serious
      - The bypassed tag data is held with the stalled line until it leaves M2.
-     - merge-table pipeline model (``make model``) and ``+test=random`` with same-set lines under stalls
-     - model passed; bench case open
+     - merge-table pipeline model (``make model``) and ``+test=interleave`` with the model's counterexample as a directed case
+     - passed (model and bench)
    * - S3
      - An asynchronous reset assertion reaches the synchronous reset logic of a domain at any time, beside a domain that keeps running, so registers of the running domain see an unclocked change.
      - serious

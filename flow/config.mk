@@ -52,7 +52,6 @@ export IO_PLACER_V := $(call gsp_setting,pin_layer_ns)
 export PRE_IO_PLACEMENT_TCL = $(GSP_FLOW)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GSP_FLOW)/place.tcl
-export PRE_DETAIL_PLACE_TCL = $(GSP_FLOW)/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(GSP_FLOW)/place_report.tcl
 export PLACE_DENSITY := $(call gsp_setting,place_density)
 

@@ -23,7 +23,7 @@ FLOW_SYNTH_INPUTS := design.json $(FLOW_RTL) constraints/func.sdc
 FLOW_FLOORPLAN_INPUTS := constraints/func.sdc flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
   flow/macros.tcl flow/pdn.tcl $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc
 FLOW_PLACE_INPUTS := constraints/func.sdc flow/settings.tcl flow/setup.tcl flow/pins.tcl \
-  flow/place.tcl flow/legalize.tcl flow/place_report.tcl $(FLOW_STAMPS)/floorplan.hash
+  flow/place.tcl flow/place_report.tcl $(FLOW_STAMPS)/floorplan.hash
 
 # Prints the settings of flow/config.mk that a stage reads: those above the first section and
 # those in the sections named in $(1). Comments and blank lines are left out.

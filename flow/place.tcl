@@ -1,25 +1,10 @@
-# CHANNEL DENSITY
-# The channels between facing macro pins carry every macro net, and the hold buffers that
-# the clock tree stage adds to them. A partial blockage over each channel and a few um past
-# its mouth keeps the placer from filling it with unrelated logic.
+# PASS-THROUGH STAGES
+# Each stage goes into an inclusive region at its own edge. The macro channels get no
+# blockage: without one they held about 20 % cells, and partial blockages made the
+# legalizer fail (DPL-0036) and region placement diverge (GPL-0305).
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set mouth [expr {round($::gsp::channel_mouth * $units)}]
 set core [$block getCoreArea]
-
-foreach pair $::gsp::channel_pairs {
-  set west [[::gsp::slot_instance $block [lindex $pair 0]] getBBox]
-  set east [[::gsp::slot_instance $block [lindex $pair 1]] getBBox]
-  set x0 [$west xMax]
-  set x1 [$east xMin]
-  set y0 [expr {max([$core yMin], max([$west yMin], [$east yMin]) - $mouth)}]
-  set y1 [expr {min([$core yMax], min([$west yMax], [$east yMax]) + $mouth)}]
-  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-  $blockage setMaxDensity [expr {100.0 * $::gsp::channel_density}]
-  puts "Channel [join $pair -]: [expr {($x1 - $x0) / double($units)}] um wide, at most [expr {100.0 * $::gsp::channel_density}] % cells"
-}
-
-# PASS-THROUGH STAGES
 set depth [expr {round($::gsp::pass_through_depth * $units)}]
 set y0 [expr {round($::gsp::centre_y0 * $units)}]
 set y1 [expr {round($::gsp::centre_y1 * $units)}]

@@ -76,8 +76,6 @@ namespace eval ::gsp {
   variable bank_channel 18.36
   variable line_channel 21.60
   variable centre_channel 18.36
-  variable channel_density 0.45
-  variable channel_mouth 5.0
 
   # MACRO PLACEMENT
   # slot {master key orientation x y}, with x and y the lower-left corner in um. The key picks
@@ -154,11 +152,6 @@ namespace eval ::gsp {
   add_macro waiter_1 fakeregfile_128x64 1 MY [snap_up [expr {$tag_1_x + $tag_width}] $site_width] $waiter_y
   variable centre_y0 $waiter_y
   variable centre_y1 [format %.3f [expr {$waiter_y + $waiter_height}]]
-
-  # Channels between facing pins, as pairs of slots from west to east
-  variable channel_pairs {
-    {bank_0 bank_1} {bank_2 bank_3} {bank_4 bank_5} {bank_6 bank_7} {line_0 line_1} {tag_0 tag_1}
-  }
 
   # LAYERS
   variable min_routing_layer M2

@@ -1,0 +1,63 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (and the fast one for hold) with placement parasitics and ideal clocks, in ps; utilization is cells and macros over the core area. Routing has not been run yet, so overflow and DRC counts are not available.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - instances
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - utilization
+     - record
+   * - synth-n16
+     - 7c389f9 (``N_CONV`` = 16)
+     - synthesis
+     - 126,063 cells
+     -
+     -
+     -
+     -
+     -
+     -
+     - synth-n16
+   * - place-r2
+     - 7c389f9
+     - detailed placement
+     - 112,402
+     - -173.8
+     - -1,618.1
+     - -16.6
+     - not run
+     - not run
+     - 43 % (flow's count)
+     - place-r2
+   * - place-r3
+     - 6ae14d0 with the floorplan of that hour
+     - detailed placement, stopped by the bump check
+     - 112,018
+     - -7.1
+     - -15.9
+     - -16.1
+     - not run
+     - not run
+     - 46 %
+     - place-r3
+   * - place-r4
+     - 151e815
+     - detailed placement
+     - R4_INST
+     - R4_WNS
+     - R4_TNS
+     - R4_HOLD
+     - not run
+     - not run
+     - R4_UTIL
+     - place-r4

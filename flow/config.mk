@@ -12,6 +12,8 @@ gsp_setting = $(if $(1),$(shell echo 'source $(GSP_FLOW)/settings.tcl; puts [set
 # SOURCES
 export VERILOG_FILES := $(addprefix $(GSP_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GSP_DESIGN_JSON)))
 export SDC_FILE = $(GSP_ROOT)/constraints/func.sdc
+
+# ORFS unsets SDC_FILE after synthesis, so later hooks that read the SDC again use GSP_SDC.
 export GSP_SDC = $(SDC_FILE)
 
 # The flow times shift paths too, so that hold repair covers them.

@@ -51,13 +51,13 @@ One row per run that decided something. Slack is at the slow corner (and the fas
      - 46 %
      - place-r3
    * - place-r4
-     - 151e815
+     - 16bd5dd
      - detailed placement
-     - R4_INST
-     - R4_WNS
-     - R4_TNS
-     - R4_HOLD
+     - 112,762
+     - +40.4
+     - 0
+     - -13.7
      - not run
      - not run
-     - R4_UTIL
+     - 45.1 %
      - place-r4

@@ -45,6 +45,7 @@ export MACRO_PLACEMENT_TCL = $(GSP_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X := $(call gsp_setting,halo_x)
 export MACRO_ROWS_HALO_Y := $(call gsp_setting,halo_y)
 export PDN_TCL = $(GSP_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(GSP_FLOW)/scan_swap.tcl
 export MIN_ROUTING_LAYER := $(call gsp_setting,min_routing_layer)
 export MAX_ROUTING_LAYER := $(call gsp_setting,max_routing_layer)
 
@@ -54,6 +55,7 @@ export IO_PLACER_V := $(call gsp_setting,pin_layer_ns)
 export PRE_IO_PLACEMENT_TCL = $(GSP_FLOW)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GSP_FLOW)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(GSP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(GSP_FLOW)/place_report.tcl
 export PLACE_DENSITY := $(call gsp_setting,place_density)
 
@@ -66,4 +68,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
+# Timing repair waits for the hook that reads the SDC again with the tree built. The
+# margins cover the difference between placement parasitics here and extraction at sign-off.
+export PRE_CTS_TCL = $(GSP_FLOW)/cts_setup.tcl
 export POST_CTS_TCL = $(GSP_FLOW)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15

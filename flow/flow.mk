@@ -21,9 +21,14 @@ ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(MAKE) -j1 --no-print-direct
 FLOW_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 FLOW_SYNTH_INPUTS := design.json $(FLOW_RTL) constraints/func.sdc
 FLOW_FLOORPLAN_INPUTS := constraints/func.sdc flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
-  flow/macros.tcl flow/pdn.tcl $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc
+  flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc
 FLOW_PLACE_INPUTS := constraints/func.sdc flow/settings.tcl flow/setup.tcl flow/pins.tcl \
-  flow/place.tcl flow/place_report.tcl $(FLOW_STAMPS)/floorplan.hash
+  flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl $(FLOW_STAMPS)/floorplan.hash
+FLOW_CTS_INPUTS := constraints/func.sdc flow/settings.tcl flow/setup.tcl flow/cts_setup.tcl \
+  flow/cts.tcl $(FLOW_STAMPS)/place.hash
+FLOW_ROUTE_INPUTS := constraints/func.sdc flow/settings.tcl flow/setup.tcl \
+  $(FLOW_STAMPS)/cts.hash
+FLOW_FINISH_INPUTS := flow/settings.tcl flow/setup.tcl $(FLOW_STAMPS)/route.hash
 
 # Prints the settings of flow/config.mk that a stage reads: those above the first section and
 # those in the sections named in $(1). Comments and blank lines are left out.
@@ -36,11 +41,14 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place place-picture bump-map bump-map-check flow-clean FORCE
+.PHONY: synth floorplan place cts route finish place-picture route-picture bump-map bump-map-check flow-clean FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+finish: $(FLOW_RESULTS)/6_final.gds
 
 # SYNTHESIS
 $(FLOW_STAMPS)/synth.hash: FORCE
@@ -69,6 +77,32 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.hash
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_place
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place
 
+# CLOCK TREE
+$(FLOW_STAMPS)/cts.hash: $(FLOW_RESULTS)/3_place.odb FORCE
+	$(call flow_stamp,openroad -version,SOURCES|LIBRARIES|CLOCK TREE|REPORTS,$(FLOW_DONT_USE) $(NUM_CORES),$(FLOW_CTS_INPUTS))
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.hash
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_cts
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-cts
+
+# ROUTING
+# Global and detailed routing, antenna repair and fill cells, one stage of the flow.
+$(FLOW_STAMPS)/route.hash: $(FLOW_RESULTS)/4_cts.odb FORCE
+	$(call flow_stamp,openroad -version,SOURCES|LIBRARIES|ROUTING|REPORTS,$(FLOW_DONT_USE) $(NUM_CORES),$(FLOW_ROUTE_INPUTS))
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.hash
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_route
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-route
+
+# FINISHING
+# Density fill, the final report, the netlist and the GDS.
+$(FLOW_STAMPS)/finish.hash: $(FLOW_RESULTS)/5_route.odb FORCE
+	$(call flow_stamp,openroad -version; klayout -v,SOURCES|LIBRARIES|FINISHING|REPORTS,$(FLOW_DONT_USE) $(NUM_CORES),$(FLOW_FINISH_INPUTS))
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/finish.hash
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_finish
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish do-gds
+
 # PICTURE
 FLOW_PICTURE := runs/placement.png
 
@@ -76,6 +110,14 @@ place-picture: $(FLOW_RESULTS)/3_place.odb
 	cd $(FLOW_WORK) && GSP_PICTURE_ODB=$< GSP_PICTURE_PNG=$(FLOW_WORK)/placement.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(NUM_CORES) $(CURDIR)/flow/picture.tcl
 	convert $(FLOW_WORK)/placement.png -resize 800x -colors 64 PNG8:$(FLOW_PICTURE)
+
+# Congestion before detailed routing
+FLOW_CONGESTION := runs/congestion.png
+
+route-picture: $(FLOW_RESULTS)/5_route.odb
+	cd $(FLOW_WORK) && GSP_PICTURE_ODB=$(FLOW_RESULTS)/5_1_grt.odb GSP_PICTURE_PNG=$(FLOW_WORK)/congestion.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(NUM_CORES) $(CURDIR)/flow/congestion.tcl
+	convert $(FLOW_WORK)/congestion.png -resize 800x -colors 64 PNG8:$(FLOW_CONGESTION)
 
 # BUMP MAP
 bump-map:

@@ -48,11 +48,14 @@ namespace eval ::gsp {
 
   # CORE SIZE
   # core_area = (cell_area * placement_growth + macro_area) / utilization, with width = aspect
-  # * height, both rounded up to the grid. The cell area is that of the first synthesis at
-  # N_CONV = 8 (106,921 cells), and it stays here so that the outline is fixed. Taps, port
-  # buffers and placement repair added 1.4 % to it, and the growth factor leaves room for
-  # the netlist to change until RTL freeze.
-  variable cell_area 14580.0
+  # * height, both rounded up to the grid. The cell area is that of synthesis at N_CONV = 8
+  # (106,141 cells, 14,500 um2) with the scan swap's 0.073 um2 for each of its 21,722 flops
+  # added, and it stays here so that the outline is fixed. Taps, port buffers and placement
+  # repair added 1.4 % at placement, and the growth factor covers them.
+  variable synthesis_area 14500.0
+  variable scan_flops 21722
+  variable scan_flop_growth 0.0729
+  variable cell_area [expr {$synthesis_area + $scan_flops * $scan_flop_growth}]
   variable placement_growth 1.03
   variable utilization 0.46
   variable aspect 2.0
@@ -215,6 +218,11 @@ namespace eval ::gsp {
   variable pass_through_depth 18.36
   variable pass_through_west {u_passthrough.west_* u_passthrough.u_west_gate*}
   variable pass_through_east {u_passthrough.out_* u_passthrough.u_east_gate*}
+
+  # SCAN
+  # Chains come in south and north pairs, one pair to each column of the die.
+  variable scan_chains 16
+  variable scan_band 2.16
 
   # BUMPS
   # VDD and VSS bumps alternate in a checkerboard at this pitch: as many as fit with their

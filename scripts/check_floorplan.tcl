@@ -313,6 +313,146 @@ report pin_edges [expr {[llength $wrong_edge] == 0}] \
 report pin_ranges [expr {[llength $off_range] == 0}] \
   [expr {[llength $off_range] ? "outside their planned range: [some $off_range]" : "every pin within its planned range"}]
 
+# SCAN CHAINS
+# Each chain is followed from its scan_in port through buffers and inverters to one SI pin,
+# and from that flop's QN to the next, until it reaches its own scan_out port.
+proc chain_next {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found port [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found flop $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops {}
+foreach cell $cells {
+  if {[string match SDFH* [[$cell getMaster] getName]]} {
+    dict set scan_flops [$cell getName] 0
+  }
+}
+set chain_faults {}
+set lengths {}
+for {set chain 0} {$chain < $::gsp::scan_chains} {incr chain} {
+  set port [$block findBTerm scan_in\[$chain\]]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend chain_faults "scan_in\[$chain\] is missing or open"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  while 1 {
+    set next [chain_next $net]
+    if {[llength $next] != 2} {
+      lappend chain_faults "chain $chain forks or stops after $length flops"
+      break
+    }
+    lassign $next kind item
+    if {$kind eq "port"} {
+      if {$item ne "scan_out\[$chain\]"} {
+        lappend chain_faults "chain $chain ends on $item"
+      }
+      break
+    }
+    set name [$item getName]
+    if {![dict exists $scan_flops $name] || [dict get $scan_flops $name]} {
+      lappend chain_faults "chain $chain meets $name a second time or off the list"
+      break
+    }
+    dict set scan_flops $name 1
+    incr length
+    set net [[$item findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      lappend chain_faults "chain $chain stops at $name, whose QN is open"
+      break
+    }
+  }
+  lappend lengths $length
+}
+set left_out {}
+dict for {name stitched} $scan_flops {
+  if {!$stitched} {
+    lappend left_out $name
+  }
+}
+if {[llength $left_out] > 0} {
+  lappend chain_faults "[llength $left_out] scan flops on no chain, such as [some $left_out]"
+}
+if {[dict size $scan_flops] == 0} {
+  lappend chain_faults "no scan flop in the database"
+}
+set plain {}
+foreach cell $cells {
+  if {[string match DFF* [[$cell getMaster] getName]] && ![string match *u_sync_* [$cell getName]]} {
+    lappend plain [$cell getName]
+  }
+}
+if {[llength $plain] > 0} {
+  lappend chain_faults "[llength $plain] flops outside the reset synchronisers have no scan, such as [some $plain]"
+}
+if {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  lappend chain_faults "lengths differ by more than one flop: $lengths"
+}
+report scan_chains [expr {[llength $chain_faults] == 0}] \
+  [expr {[llength $chain_faults] ? [some $chain_faults] : "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops hold all [dict size $scan_flops] scan flops"}]
+
+# Every scan enable pin must be reached from scan_en through buffers only
+set enabled 0
+set pending [list [[$block findBTerm scan_en] getNet]]
+set seen {}
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SE"} {
+      incr enabled
+    } elseif {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+}
+report scan_enable [expr {$enabled > 0 && $enabled == [dict size $scan_flops]}] \
+  "scan_en reaches the SE pin of $enabled of [dict size $scan_flops] scan flops through buffers"
+
 # ROUTING LAYERS
 set stream [open $limits]
 set text [read $stream]

@@ -1,11 +1,13 @@
 # Organetto-GSP build entry points
 
-.PHONY: all ci ci-function ci-reset ci-early ci-floorplan
-all: place
+.PHONY: all ci ci-function ci-reset ci-early ci-floorplan signoff signoff-run
+all: finish
 
 -include flow/flow.mk
 -include model/model.mk
 -include tests/tests.mk
+-include tests/scan.mk
+-include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/organetto_gsp.toml
 PLACED_DB = $(FLOW_RESULTS)/3_place.odb
@@ -24,3 +26,17 @@ ci-early: place
 
 ci-floorplan: place
 	FLOORPLAN_DB=$(PLACED_DB) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# SIGN-OFF
+# The whole run: the flow to GDS, the scan shift simulation, the signoff command and the
+# project's own checks. Every part runs, and the target fails if any of them failed.
+signoff: finish
+	@failed=""; \
+	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)

@@ -572,6 +572,17 @@ Clocking
 * The ``lite_clk`` branch has one gate more than the core branches. Clock tree synthesis balances the two, and hold between them is closed at FF.
 * In ``shift`` ``scan_en`` opens every gate, so every flop sees ``core_clk`` at 10 ns.
 
+Clock tree
+~~~~~~~~~~
+
+The tree builder of the flow builds the tree from ``core_clk`` with LVT ``BUFx12f``, ``BUFx8`` and ``BUFx4`` buffers, and the clock wires are estimated on M5. Three steps follow it in the flow:
+
+* The builder delays the ``lite_clk`` gate as if its branch were as deep as those of the other gates. In the first tree that put the configuration registers 380 ps behind the core registers, so the chain of delay buffers in front of the gate is removed.
+* The SRAM clock pins are taken off ``core_clk`` before the tree is built, because the builder would put the SRAMs on a tree of their own. Each SRAM then gets its own ``BUFx8`` at its clock pins, fed from the ungated tree net whose arrival puts the SRAM about 60 ps ahead of the mean register arrival at SS. The SRAM inputs need 50 ps of hold, and the early clock gives most of it without hold buffers in the channels. The read paths out of the SRAMs gain the same time.
+* The SDC is read again with the tree built, so that the port budgets count from the mean register arrival, and timing is repaired at SS and FF together with 10 ps of setup and hold margin.
+
+With both corners loaded in one session, OpenSTA gives ``lite_clk`` one corner's latency up to its gate at the other corner too. At SS the flow then saw ``lite_clk`` launch 170 ps early, and hold misses of up to 195 ps from ``lite_clk`` registers that SS alone does not have. The flow's own SDC leaves hold from and to ``lite_clk`` out of repair, and sign-off, which times one corner at a time, checks it. A single-corner analysis of the first tree found no hold miss into ``lite_clk``, and 11 real misses out of it at SS (worst -75 ps) and 18 at FF (worst -53 ps), which are left to the ECO stage.
+
 Resets
 ------
 
@@ -609,9 +620,11 @@ The effect of each reset alone is given in the Organetto-GSP interface (Reset of
 Scan and clock gating
 ---------------------
 
-The block has full scan with 16 chains (``scan_in[i]`` to ``scan_out[i]``), balanced by placement. Scan flops replace the synthesized flops in an odb script after synthesis. The ASAP7 scan flop has only a QN output, so each flop inverts and the scan shift simulation checks each chain with the parity of its length. ``scan_out`` is tied low in the RTL and driven by the chains after insertion. With about 19,500 flops a chain holds about 1,220, which is 12.2 us per load at the 100 MHz shift clock.
+The block has full scan with 16 chains (``scan_in[i]`` to ``scan_out[i]``). The floorplan stage swaps each of the 21,722 flops outside the reset synchronisers for the ``SDFH`` scan flop of the same drive, with SE on ``scan_en``. Global placement then stitches the chains by location. The die is cut into eight columns of equal flop count from west to east, and each column at its median height into a south and a north chain, so every chain holds 1,357 or 1,358 flops. Inside its region a chain runs in 2.16 um bands from north to south, alternating direction from band to band. A load of 1,358 flops takes 13.6 us at the 100 MHz shift clock.
 
-Clock gates are used throughout for wide data registers that load on an enable. Every gate is a ``gsp_clock_gate`` with ``scan_en`` on its test enable, so shift clocks every flop. The SRAM macros are not on the chains.
+The ASAP7 scan flop has only a QN output, so each flop inverts and the scan shift simulation checks each chain with the parity of its length. ``scan_out`` is tied low in the RTL, and the stitching moves the input of each port's buffer onto its chain's last QN. The eight flops of the two reset synchronisers keep their plain cells and stay off the chains, so no chain starts or ends on a synchroniser stage. The SRAM macros are not on the chains.
+
+Clock gates are used throughout for wide data registers that load on an enable. Every gate is a ``gsp_clock_gate`` with ``scan_en`` on its test enable, so shift clocks every flop.
 
 Timing
 ------
@@ -691,7 +704,13 @@ The die is a rectangle of about 2:1, long side east-west, sized from 46 % utiliz
 * Cells: about 50,000 instances. The 19,500 scan flops at 0.36 um² give 7,100 um² and the other 30,500 cells about 3,000 um², so about 10,100 um².
 * Area at 46 %: (10,100 + 9,496) / 0.46 = 42,600 um², which at 2:1 is 292 x 146 um.
 
-We take 291.6 x 145.8 um (5,400 sites by 540 rows of 0.27 um) as the first estimate. The outline is fixed at the first synthesis from the real cell area and joins the locked limits at RTL freeze. Utilization is then lowered below 46 % only for the crossbar wiring around the macros.
+We took 291.6 x 145.8 um as the first estimate. Synthesis at ``N_CONV`` = 8 gave 106,141 cells and 14,500 um² of cell area, about twice the estimate's instance count, and the scan swap adds 0.073 um² to each of its 21,722 flops, so the fixed outline is derived from 16,084 um² of cells:
+
+* Core area: (16,084 x 1.03 + 9,496) / 0.46 = 56,657 um², where the factor 1.03 covers the taps, port buffers and placement repair.
+* Core: 336.96 x 168.48 um, each side rounded up to the 2.16 um grid, so 56,771 um².
+* Die: 341.28 x 172.80 um with a 2.16 um margin on each side, 58,973 um².
+
+The outline joins the locked limits at RTL freeze. Utilization is lowered below 46 % only for the crossbar wiring around the macros.
 
 Placement
 ~~~~~~~~~

@@ -60,6 +60,37 @@ from = ["core_rst_n", "lite_rst_n"]
 modes = ["shift"]
 reason = "test_mode routes each reset pin around its synchroniser, and the tester holds it still while the chains shift"
 
+# CONSTANT OUTPUTS AND UNREAD INPUTS
+[[allow]]
+what = "constant_output"
+names = ["l2_araddr[0]", "l2_araddr[1]", "l2_araddr[2]", "l2_araddr[3]", "l2_araddr[4]", "l2_araddr[5]", "l2_arlen", "l2_arsize", "l2_arburst"]
+reason = "every L2 read is one line of two 32-byte beats, INCR, from a line-aligned address"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the configuration port answers only OKAY and SLVERR"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits below the word are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_arprot", "cfg_awprot"]
+reason = "the interface ignores AXI4-Lite protection"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[1]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "every writable field lies in bits 6 to 0 of its register, so only the low byte lane is written"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_rlast", "l2_rresp[0]"]
+reason = "each read has exactly two beats counted by the line buffer, and an error is any response with bit 1 set"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -13,7 +13,7 @@ SIGNOFF_CONFIG := signoff/organetto_gsp.toml
 PLACED_DB = $(FLOW_RESULTS)/3_place.odb
 
 # CONTINUOUS INTEGRATION
-ci: ci-function ci-reset refmodel ci-early ci-floorplan
+ci: ci-function ci-reset refmodel scan-shift-selftest ci-early ci-floorplan
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/function
@@ -35,6 +35,7 @@ signoff: finish
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory own-checks-selftest || failed="$$failed own-checks-selftest"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 

@@ -1,5 +1,5 @@
 Clock tree runs 1 to 3: hold repair that did not converge
-========================================================
+=========================================================
 
 The first trees were built on the scan-stitched placement of commit a52f435 with eight threads (``do-cts`` of the flow, three minutes for the tree and its legalisation). Timing repair then ran at SS and FF together in the same session, with 10 ps of setup margin and 15 ps (run 1) or 10 ps (runs 2 and 3) of hold margin. Setup repair closed each time in about ten minutes:
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slack is at the slow corner (and the fast one for hold) with placement parasitics and ideal clocks, in ps; utilization is cells and macros over the core area. Routing has not been run yet, so overflow and DRC counts are not available.
+One row per run that decided something. Slack is in ps, the worst over the slow and fast corners as the flow reports it: with ideal clocks and placement parasitics up to placement, propagated clocks after the tree, and extracted parasitics at sign-off. Utilization is cells and macros over the core area.
 
 .. list-table::
    :header-rows: 1
@@ -61,3 +61,25 @@ One row per run that decided something. Slack is at the slow corner (and the fas
      - not run
      - 45.1 %
      - place-r4
+   * - place-r5
+     - a52f435
+     - detailed placement, scan stitched
+     - 113,665
+     - -9.3
+     - -92.3
+     - -12.7
+     - not run
+     - not run
+     - 45.7 %
+     - place-r5
+   * - cts-r1 to r3
+     - a52f435 and working trees
+     - clock tree, hold repair stopped
+     - about 130,000
+     - +10.1
+     - 0
+     - -173.6 (flow, both corners)
+     - not run
+     - not run
+     -
+     - cts-r1

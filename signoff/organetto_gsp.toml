@@ -1,6 +1,9 @@
 include = ["signoff/organetto_gsp.limits.toml", "flow/bump_map.toml"]
 design = "design.json"
 
+# The block is about 130,000 instances, so every tool gets three times its time-out.
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/organetto_gsp/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/organetto_gsp/base/6_final.odb"

@@ -92,8 +92,8 @@ First review
      - The pass-through was to cross on M6 and M7, but M7 runs north-south in ASAP7, so over the centre macros only M6 carries it, 273 wires or 17.5 um of tracks before the straps.
      - moderate
      - The bus runs east-west on M6, and on M4 where no macro lies below, in a band beside the centre macros. M7 is kept for the north-south lane select.
-     - global-route congestion map at the first placement
-     - open, global route not run yet
+     - global-route congestion map after the clock tree (route-r1)
+     - passed, no overflow on any layer, M6 at 21 % and M7 at 4 % of their tracks
    * - R14
      - A register on ``lite_en`` before the clock gate puts every ``lite_clk`` pulse one core cycle after the manager's configuration clock, which timing with edges 1, 2 and 5 does not see.
      - moderate

@@ -76,3 +76,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+# Repair at global route closed setup in about 15 minutes but still had 26 ns of hold TNS
+# after 26 more, so the routed database keeps the clock tree stage's repair and the misses that
+# remain are left for an ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1

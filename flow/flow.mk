@@ -41,7 +41,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route finish views place-picture route-picture bump-map bump-map-check flow-clean FORCE
+.PHONY: synth floorplan place cts route finish views place-picture layout-picture route-picture bump-map bump-map-check flow-clean FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -125,6 +125,12 @@ place-picture: $(FLOW_RESULTS)/3_place.odb
 	cd $(FLOW_WORK) && GSP_PICTURE_ODB=$< GSP_PICTURE_PNG=$(FLOW_WORK)/placement.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(NUM_CORES) $(CURDIR)/flow/picture.tcl
 	convert $(FLOW_WORK)/placement.png -resize 800x -colors 64 PNG8:$(FLOW_PICTURE)
+
+# Routed layout
+layout-picture: $(FLOW_RESULTS)/6_final.gds
+	cd $(FLOW_WORK) && GSP_PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb GSP_PICTURE_PNG=$(FLOW_WORK)/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(NUM_CORES) $(CURDIR)/flow/picture.tcl
+	convert $(FLOW_WORK)/layout.png -resize 800x -colors 64 PNG8:runs/layout.png
 
 # Congestion before detailed routing
 FLOW_CONGESTION := runs/congestion.png

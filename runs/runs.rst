@@ -83,3 +83,25 @@ One row per run that decided something. Slack is in ps, the worst over the slow 
      - not run
      -
      - cts-r1
+   * - cts-r4
+     - cbcf085
+     - clock tree and repair at SS and FF
+     - 133,208
+     - +10.1
+     - 0
+     - -93.3 (TNS -31.5 ns)
+     - not run
+     - not run
+     - 49.2 %
+     - cts-r4
+   * - route-r1
+     - cbcf085, repair at global route skipped
+     - global route; detailed route stopped at 49 GB in its second iteration
+     - 133,208
+     -
+     -
+     -
+     - 0
+     - 51,054 after the first iteration
+     - 49.2 %
+     - route-r1

@@ -1,0 +1,86 @@
+Clock tree run 4: the tree that was routed
+==========================================
+
+Run of the clock tree stage of commit cbcf085 on the placement of place-r5, with eight threads, in 24 minutes (the tree in one minute, setup and hold repair in 19). The tree hooks reported:
+
+::
+
+   [INFO FLW-0951] Took 18 SRAM clock pins off core_clk for the tree
+   [INFO FLW-0954] Took 25 delay buffers out of the configuration clock branch
+   [INFO FLW-0953] u_fill.u_line_low.u_macro clocked from delaynet_62_core_clk, 336 ps at the slow corner against 374
+   [INFO FLW-0953] g_bank\[0\].u_tile_bank.u_sram.u_macro clocked from delaynet_75_core_clk, 319 ps at the slow corner against 374
+
+Repair at SS and FF together, with hold from and to ``lite_clk`` left out (see cts-r1):
+
+::
+
+   [INFO RSZ-0094] Found 653 endpoints with setup violations.
+   [INFO RSZ-0046] Found 13281 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 15750 hold buffers.
+   worst slack max 10.1
+   worst slack min -93.3
+   tns max 0.0
+
+Hold repair ended by itself this time, with 31.5 ns of hold TNS (against the 10 ps margin) that it could not fix. The worst endpoint is a scan input fed from a flop on a gated branch: the launching flop is clocked at 333 ps and the capturing one at 490 ps at SS, because the leaf of the ungated register tree that clocks it is overloaded (49 fF, 89 ps slew). The tree balances gated and ungated branches only coarsely.
+
+Clock arrivals from ``scripts/check_clock_skew.py`` on this database, with placement parasitics (the check itself fails on such figures, since it asks for the flow's SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - sinks
+     - pins
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - skew (ps)
+   * - SS
+     - ``core_clk`` registers
+     - 21,658
+     - 372.4
+     - 429.3
+     - 532.8
+     - 160.4
+   * - SS
+     - ``lite_clk`` registers
+     - 72
+     - 376.3
+     - 378.8
+     - 380.6
+     - 4.4
+   * - SS
+     - SRAM clock pins
+     - 18
+     - 383.3
+     - 399.7
+     - 417.7
+     - 34.3
+   * - FF
+     - ``core_clk`` registers
+     - 21,658
+     - 223.3
+     - 274.8
+     - 356.5
+     - 133.2
+   * - FF
+     - ``lite_clk`` registers
+     - 72
+     - 232.8
+     - 235.6
+     - 237.6
+     - 4.8
+   * - FF
+     - SRAM clock pins
+     - 18
+     - 239.7
+     - 254.7
+     - 272.1
+     - 32.4
+
+The SRAMs are clocked 30 ps ahead of the mean register at SS, half the 60 ps aimed at, because the buffer delay and the wire to the chosen net were estimated short. The configuration registers are 50 ps ahead of the mean.
+
+The database holds 133,208 instances (126,584 cells, 6,610 taps, 14 macros), at 49.2 % utilization of the core, with 707 SLVT cells (0.6 %).
+
+A second tree built with ``-balance_levels`` gave the same arrivals to the picosecond, so that option was dropped. The skew between gated and ungated branches is the next thing to reduce, since it causes most of the hold buffers.

@@ -21,7 +21,7 @@ There is no overflow on any layer. The congestion picture (``runs/congestion.png
 
 The first global route of this tree ran the flow's repair at global route as well. It closed setup (840 endpoints, worst -80 ps before repair, +10.2 ps after) in about 15 minutes, then found 6,910 hold endpoints and had brought their TNS from -43 ns to -26 ns after 26 more minutes, still at about 700 ps a minute. We stopped it to keep time for detailed routing, and used a second global route of the same tree without repair, the one above. The flow now skips repair at global route (``SKIP_INCREMENTAL_REPAIR``), and the setup and hold misses that this leaves are for sign-off to measure and for an ECO.
 
-Detailed routing ran on fourteen threads. Pin access took 9 minutes and the first iteration 40. The second iteration then ran the machine out of memory, and the kernel stopped the router:
+Detailed routing ran on fourteen threads. Pin access took 9 minutes and the first iteration 40. At the start of the second iteration the router ran the machine out of memory, and the kernel stopped it:
 
 ::
 
@@ -30,6 +30,8 @@ Detailed routing ran on fourteen threads. Pin access took 9 minutes and the firs
    Command terminated by signal 9
    Elapsed time: 46:50.52[h:]min:sec. CPU time: user 35725.47 sys 611.37 (1292%). Peak memory: 48992672KB.
 
-The router's memory grows with its threads, and 47 GB is all the machine has. The flow runs on eight threads (``NUM_CORES``), which the route stage must keep. A second detailed route on ten threads, stopped after its first iteration (``DETAILED_ROUTE_END_ITERATION`` = 1 on the command line), was started to give a routed database with every class of violation for the next runs.
+We took the thread count for the cause and ran detailed routing again on ten threads with ``DETAILED_ROUTE_END_ITERATION`` = 1 on the command line. The first iteration gave the same 51,054 violations as on fourteen threads, but memory still rose to 42 GB at 80 % of the iteration and 45 GB at its end. The thread count is therefore not the cause. A 24 GB swap file was added to the machine so that the kernel would not stop the router again. The limit of 1 still let the router start its second iteration, which had reached 10 % after five minutes. It was stopped before this record landed, so no routed database was written.
+
+The next detailed route needs either less router memory or a larger machine, and which of the two is not settled. At the rate of the second iteration's first 10 %, each later iteration takes 40 to 50 minutes at this size.
 
 Not run in this session: detailed routing to a clean route, fill, the GDS, extraction and the whole sign-off run.

@@ -96,7 +96,7 @@ One row per run that decided something. Slack is in ps, the worst over the slow 
      - cts-r4
    * - route-r1
      - cbcf085, repair at global route skipped
-     - global route; detailed route stopped at 49 GB in its second iteration
+     - global route; detailed route stopped at the machine's 47 GB in its second iteration
      - 133,208
      -
      -

@@ -16,7 +16,7 @@ The block is **not signed off**. It has been taken through scan insertion, the c
 | setup slack after the clock tree (placement parasitics, SS and FF) | met | +10.1 ps | cts-r4 | cbcf085 |
 | hold slack after the clock tree (placement parasitics, SS and FF, `lite_clk` left to sign-off) | met | -93.3 ps, TNS -31.5 ns after 15,750 hold buffers | cts-r4 | cbcf085 |
 | global route overflow, M2 to M7 | 0 | 0 on every layer, highest use M3 at 37.9 % | route-r1 | cbcf085 |
-| detailed route violations | 0 | 51,054 after the first iteration; the second ran out of memory | route-r1 | cbcf085 |
+| detailed route violations | 0 | 51,054 after the first iteration; the second ran out of the machine's memory | route-r1 | cbcf085 |
 | instances | about 50,000 | 113,665 placed; 133,208 after the tree and hold repair | place-r5, cts-r4 | a52f435, cbcf085 |
 | synthesized cells (locked plan: 100,000, 1.5 times allowed) | 150,000 logic cells | 106,141 at `N_CONV` = 8 | synthesis | 151e815 |
 | utilization (cells, taps and macros over the core) | 46 % at RTL freeze | 45.7 % at placement, 49.2 % after the tree and hold repair | place-r5, cts-r4 | a52f435, cbcf085 |
@@ -52,7 +52,7 @@ Closed: the specification and interface (`doc/`), the review tables, Murphi mode
 
 Open, each with its figure in `signoff/pending`:
 
-* Detailed routing. The first route ran out of the machine's 47 GB in its second iteration on fourteen threads, so the route stage must keep the flow's eight.
+* Detailed routing. The router needs about 45 GB at this size whatever its thread count, and the first route was stopped by the kernel at the machine's 47 GB at the start of its second iteration, with 51,054 violations after the first.
 * Hold. The clock tree leaves 160 ps of skew between gated and ungated branches at SS, and hold repair left -93 ps after 15,750 buffers. Repair at global route is skipped because it did not converge in time. The next steps are a better balanced tree and an ECO on the routed database.
 * Hold from and to `lite_clk`, which the flow cannot repair with both corners loaded (the specification, Clock tree). A single-corner analysis found 11 real misses at SS and 18 at FF.
 * The GDS, the whole sign-off run in both modes, power and IR with each macro's power and duty, the drop maps, and the hand-off views (`make views`, not run yet).

@@ -1,5 +1,5 @@
 Placement run 5: scan flops, 16 chains and the outline that counts them
-=====================================================================
+=======================================================================
 
 Run of commit a52f435 with ``make place`` on eight threads, from the synthesized netlist of 151e815 (unchanged RTL), in 22 minutes. The floorplan stage swapped the flops for scan flops and global placement stitched the chains:
 

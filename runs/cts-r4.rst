@@ -83,4 +83,4 @@ The SRAMs are clocked 30 ps ahead of the mean register at SS, half the 60 ps aim
 
 The database holds 133,208 instances (126,584 cells, 6,610 taps, 14 macros), at 49.2 % utilization of the core, with 707 SLVT cells (0.6 %).
 
-A second tree built with ``-balance_levels`` gave the same arrivals to the picosecond, so that option was dropped. The skew between gated and ungated branches is the next thing to reduce, since it causes most of the hold buffers.
+A second tree built with ``-balance_levels`` gave the same arrivals to the picosecond, so that option was dropped. A third, with sink clusters of at most 12 flops and 25 um, spread the core registers over 346 to 483 ps at SS instead of 359 to 508 ps before repair, but left as much hold to repair at FF (8,250 endpoints and -118 ns, against -109 ns), so it was not taken either. The skew between gated and ungated branches is the next thing to reduce, since it causes most of the hold buffers.

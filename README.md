@@ -21,15 +21,15 @@ The block is **not signed off**. It has been taken through scan insertion, the c
 | synthesized cells (locked plan: 100,000, 1.5 times allowed) | 150,000 logic cells | 106,141 at `N_CONV` = 8 | synthesis | 151e815 |
 | utilization (cells, taps and macros over the core) | 46 % at RTL freeze | 45.7 % at placement, 49.2 % after the tree and hold repair | place-r5, cts-r4 | a52f435, cbcf085 |
 | scan | 16 chains, balanced within one flop | 16 chains of 1,357 to 1,358 flops; shift simulation passes on all 16 | place-r5 | a52f435 |
-| RTL line and branch coverage | 90 % | passed | sign-off `coverage` | 151e815 |
-| mutants caught | 26 of 30, 14 of 20 in control | passed, 6 survivors listed | sign-off `mutants` | 151e815 |
+| RTL line and branch coverage | 90 % | passed | sign-off `coverage` | a85d4e6 |
+| mutants caught | 85 % of all, 70 % in control | 30 of 30 (100 %), 17 of 20 in control (85 %); survivors 98, 102 and 103 listed in `runs/function.rst` | sign-off `mutants` | a85d4e6 |
 | gate-level bench on the synthesized and placed netlists | every run passes | 22 of 22 items pass (11 tests on each netlist, each from three random starts and all ones) | sign-off `gatesim` on the placed database | a85d4e6 |
 | SLVT share of cells | at most 25 % | 0.6 % after the tree (707 of 126,584 cells) | cts-r4 | cbcf085 |
 | static IR drop per rail at the workload's power | 2.4 % (3 % at 1.25 times) | not run | | |
 | setup and hold in `func` and `shift` at SS and FF, routed | met | not run | | |
 | DRC and LVS | clean | not run | | |
 
-Figures that rest on the SRAMs' typical-only Liberty are estimates, and so are the power and IR figures, which take each SRAM as the requirements state. The run records are in `runs/` (`runs/runs.rst` is the table, `runs/signoff.csv` the figures of the last whole sign-off run).
+Figures that rest on the SRAMs' typical-only Liberty are estimates. The run records are in `runs/`, and `runs/runs.rst` is their table. Coverage and mutants come from the sign-off run `--only lock,design,bench,coverage,mutants` on the working tree of a85d4e6, and the gate-level figures from a run of `gatesim` on a copy of the configuration pointed at the placed database.
 
 ## RTL freeze
 

@@ -581,7 +581,7 @@ The tree builder of the flow builds the tree from ``core_clk`` with LVT ``BUFx12
 * The SRAM clock pins are taken off ``core_clk`` before the tree is built, because the builder would put the SRAMs on a tree of their own. Each SRAM then gets its own ``BUFx8`` at its clock pins, fed from the ungated tree net whose arrival puts the SRAM about 60 ps ahead of the mean register arrival at SS. The SRAM inputs need 50 ps of hold, and the early clock gives most of it without hold buffers in the channels. The read paths out of the SRAMs gain the same time.
 * The SDC is read again with the tree built, so that the port budgets count from the mean register arrival, and timing is repaired at SS and FF together with 10 ps of setup and hold margin.
 
-With both corners loaded in one session, OpenSTA gives ``lite_clk`` one corner's latency up to its gate at the other corner too. At SS the flow then saw ``lite_clk`` launch 170 ps early, and hold misses of up to 195 ps from ``lite_clk`` registers that SS alone does not have. The flow's own SDC leaves hold from and to ``lite_clk`` out of repair, and sign-off, which times one corner at a time, checks it. A single-corner analysis of the first tree found no hold miss into ``lite_clk``, and 11 real misses out of it at SS (worst -75 ps) and 18 at FF (worst -53 ps), which are left to the ECO stage.
+With both corners loaded in one session, OpenSTA gives ``lite_clk`` one corner's latency up to its gate at the other corner too. At SS the flow then saw ``lite_clk`` launch 170 ps early, and hold misses of up to 195 ps from ``lite_clk`` registers that SS alone does not have. The flow's own SDC leaves hold from and to ``lite_clk`` out of repair, and sign-off, which times one corner at a time, checks it. A single-corner analysis of the first tree found no hold miss into ``lite_clk``, and 11 real misses out of it at SS (worst -75 ps) and 18 at FF (worst -53 ps). The ECO stage leaves them out as well, so they are open.
 
 Resets
 ------
@@ -622,7 +622,7 @@ Scan and clock gating
 
 The block has full scan with 16 chains (``scan_in[i]`` to ``scan_out[i]``). The floorplan stage swaps each of the 21,722 flops outside the reset synchronisers for the ``SDFH`` scan flop of the same drive, with SE on ``scan_en``. Global placement then stitches the chains by location. The die is cut into eight columns of equal flop count from west to east, and each column at its median height into a south and a north chain, so every chain holds 1,357 or 1,358 flops. Inside its region a chain runs in 2.16 um bands from north to south, alternating direction from band to band. A load of 1,358 flops takes 13.6 us at the 100 MHz shift clock.
 
-The ASAP7 scan flop has only a QN output, so each flop inverts and the scan shift simulation checks each chain with the parity of its length. ``scan_out`` is tied low in the RTL, and the stitching moves the input of each port's buffer onto its chain's last QN. The eight flops of the two reset synchronisers keep their plain cells and stay off the chains, so no chain starts or ends on a synchroniser stage. The SRAM macros are not on the chains.
+The ASAP7 scan flop has only a QN output, so each flop inverts and the scan shift simulation checks each chain with the parity of its length. ``scan_out`` is tied low in the RTL, and the stitching moves the input of each port's buffer onto its chain's last QN, or puts a buffer named ``scan_out_i_buffer`` in place of the tie cell. A name with brackets, as the first stitching gave, is not found again by OpenSTA when it reads a SPEF. Each chain's first SI joins its ``scan_in`` net, which the flow buffers only where the port already had a load; three ports have no buffer yet. The eight flops of the two reset synchronisers keep their plain cells and stay off the chains, so no chain starts or ends on a synchroniser stage. The SRAM macros are not on the chains.
 
 Clock gates are used throughout for wide data registers that load on an enable. Every gate is a ``gsp_clock_gate`` with ``scan_en`` on its test enable, so shift clocks every flop.
 
@@ -839,3 +839,19 @@ Each SRAM is taken as 4 mW when accessed in every cycle and 0.3 mW idle. Sign-of
 
 The macros then draw at least 40 + 4 x 4.43 = 57.7 mW in the peak run. The SRAM Liberty is typical only, so every power and IR figure that rests on it is an estimate.
 
+
+Routing and ECO
+---------------
+
+Signals route on M1 to M7, and M8 and M9 carry only the power straps. Global routing keeps the platform's 25 % layer adjustment. The flow's repair at global route is skipped: at this size it repaired about 700 ps of hold TNS a minute and had not finished after 26 minutes.
+
+At this size each of the detailed router's first iterations takes about an hour, and the first two reroute every net. Detailed routing therefore stops after its second iteration (indices 0 and 1), clean or not, so that every route ends in a database that sign-off can read, and its DRC report counts what is left. A clean route needs fewer violations after the first iteration, not more iterations; the causes are in the run records.
+
+The detailed router needs about 45 GB at this size. With the C library's allocator and no swap, the kernel stopped it at the start of its second iteration. It now runs under jemalloc, which gives freed memory back between batches, and its resident size fell as low as 8 GB between peaks, but its peak stayed at 45 GB, and the route finished with swap beside the machine's 47 GB.
+
+The ECO stage repairs hold on the routed database:
+
+* A session of its own extracts the routed database with the platform's OpenRCX rules and writes the SPEF. Extraction rewrites the wires' encoding, and a detailed route in the same session then loses the connections of nets it was not asked to touch, which a trial on a small design showed.
+* The second session reads that SPEF for both corners and repairs hold at SS and FF together with the flow's margins. Hold from and to ``lite_clk`` stays out of it, as at the clock tree stage.
+* Detailed placement legalizes the new cells. Each cell that is new, resized or moved has the wires of its signal nets removed, and incremental global routing and the detailed router route those nets again. The other wires stay.
+* Fill cells are put back, and the result is the database that finishing reads.

@@ -82,3 +82,14 @@ export HOLD_SLACK_MARGIN = 10
 # after 26 more, so the routed database keeps the clock tree stage's repair and the misses that
 # remain are left for an ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# At this size each of the router's first iterations takes about an hour on twelve threads,
+# and the first two reroute every net. The router stops after its second iteration (indices 0
+# and 1), clean or not, so that the route ends in a database that sign-off can read; what is
+# left is counted in its DRC report. Each antenna round reroutes the whole block, so two are
+# allowed.
+export DETAILED_ROUTE_END_ITERATION = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(GSP_FLOW)/final.tcl

@@ -14,9 +14,17 @@ FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_DONT_USE_SYNTH := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
-ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(MAKE) -j1 --no-print-directory \
-  --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-  NUM_CORES=$(NUM_CORES)
+ORFS_MAKE = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
+ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(ORFS_MAKE)
+
+# Routing and the stages after it run under jemalloc (the Debian package libjemalloc2), which
+# returns the router's freed memory between batches. The detailed router still peaks at about
+# 45 GB at this size, as with the C library's allocator, so the machine needs swap beside its
+# 47 GB (route-r4).
+FLOW_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+FLOW_MALLOC_CHECK = @test -f $(FLOW_MALLOC) || { echo "$(FLOW_MALLOC) is missing: install libjemalloc2"; exit 1; }
+ORFS_ROUTE = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && LD_PRELOAD=$(FLOW_MALLOC) $(ORFS_MAKE)
 
 FLOW_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 FLOW_SYNTH_INPUTS := design.json $(FLOW_RTL) constraints/func.sdc
@@ -28,7 +36,9 @@ FLOW_CTS_INPUTS := constraints/func.sdc flow/settings.tcl flow/setup.tcl flow/ct
   flow/cts.tcl $(FLOW_STAMPS)/place.hash
 FLOW_ROUTE_INPUTS := constraints/func.sdc flow/settings.tcl flow/setup.tcl \
   $(FLOW_STAMPS)/cts.hash
-FLOW_FINISH_INPUTS := flow/settings.tcl flow/setup.tcl $(FLOW_STAMPS)/route.hash
+FLOW_ECO_INPUTS := constraints/func.sdc flow/settings.tcl flow/setup.tcl flow/eco_extract.tcl flow/eco.tcl \
+  $(FLOW_STAMPS)/route.hash
+FLOW_FINISH_INPUTS := flow/settings.tcl flow/setup.tcl flow/final.tcl $(FLOW_STAMPS)/eco.hash
 
 # Prints the settings of flow/config.mk that a stage reads: those above the first section and
 # those in the sections named in $(1). Comments and blank lines are left out.
@@ -41,13 +51,14 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route finish views place-picture layout-picture route-picture bump-map bump-map-check flow-clean FORCE
+.PHONY: synth floorplan place cts route eco finish views place-picture layout-picture route-picture bump-map bump-map-check flow-clean FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
+eco: $(FLOW_RESULTS)/5_route.odb
 finish: $(FLOW_RESULTS)/6_final.gds
 
 # SYNTHESIS
@@ -86,13 +97,32 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.hash
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-cts
 
 # ROUTING
-# Global and detailed routing, antenna repair and fill cells, one stage of the flow.
+# Global and detailed routing, antenna repair and fill cells: the flow's route steps up to
+# 5_3_fillcell.odb.
 $(FLOW_STAMPS)/route.hash: $(FLOW_RESULTS)/4_cts.odb FORCE
 	$(call flow_stamp,openroad -version,SOURCES|LIBRARIES|ROUTING|REPORTS,$(FLOW_DONT_USE) $(NUM_CORES),$(FLOW_ROUTE_INPUTS))
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.hash
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.hash
+	$(FLOW_MALLOC_CHECK)
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_route
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-route
+	$(ORFS_ROUTE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_1_grt do-5_2_route do-5_3_fillcell
+
+# ECO
+# Hold repair on the routed database with extracted parasitics (flow/eco_extract.tcl, then
+# flow/eco.tcl). It reads 5_3_fillcell.odb and writes 5_4_eco.odb; 5_route.odb, which
+# finishing reads, is its copy.
+$(FLOW_STAMPS)/eco.hash: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
+	$(call flow_stamp,openroad -version,SOURCES|LIBRARIES|ROUTING|REPORTS,$(FLOW_DONT_USE) $(NUM_CORES),$(FLOW_ECO_INPUTS))
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.hash
+	$(FLOW_MALLOC_CHECK)
+	rm -f $(FLOW_RESULTS)/5_4_eco* $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+	$(ORFS_ROUTE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_extract run
+	$(ORFS_ROUTE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 
 # FINISHING
 # Density fill, the final report, the netlist and the GDS.
@@ -100,8 +130,9 @@ $(FLOW_STAMPS)/finish.hash: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call flow_stamp,openroad -version; klayout -v,SOURCES|LIBRARIES|FINISHING|REPORTS,$(FLOW_DONT_USE) $(NUM_CORES),$(FLOW_FINISH_INPUTS))
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/finish.hash
+	$(FLOW_MALLOC_CHECK)
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_finish
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish do-gds
+	$(ORFS_ROUTE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish do-gds
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, because with both corners
@@ -135,7 +166,7 @@ layout-picture: $(FLOW_RESULTS)/6_final.gds
 # Congestion before detailed routing
 FLOW_CONGESTION := runs/congestion.png
 
-route-picture: $(FLOW_RESULTS)/5_route.odb
+route-picture: $(FLOW_RESULTS)/5_3_fillcell.odb
 	cd $(FLOW_WORK) && GSP_PICTURE_ODB=$(FLOW_RESULTS)/5_1_grt.odb GSP_PICTURE_PNG=$(FLOW_WORK)/congestion.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(NUM_CORES) $(CURDIR)/flow/congestion.tcl
 	convert $(FLOW_WORK)/congestion.png -resize 800x -colors 64 PNG8:$(FLOW_CONGESTION)

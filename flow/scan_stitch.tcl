@@ -65,7 +65,9 @@ proc ::gsp::scan_out_buffer {block port} {
       }
       if {[string match TIE* $master]} {
         odb::dbInst_destroy $driver
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${port}_buffer]
+        # No brackets in the name: OpenSTA does not find such an instance again in a SPEF.
+        set name [string map {[ _ ] {}} $port]_buffer
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
         [$buffer findITerm Y] connect $net
         set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
         $buffer setLocation [$pin xMin] [$pin yMin]

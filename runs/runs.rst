@@ -105,3 +105,25 @@ One row per run that decided something. Slack is in ps, the worst over the slow 
      - 51,054 after the first iteration
      - 49.2 %
      - route-r1
+   * - route-r3
+     - working tree after 30d780a, 20 router iterations, jemalloc
+     - detailed route stopped by hand in its second iteration
+     - 133,208
+     -
+     -
+     -
+     - 0
+     - 51,054 after the first iteration
+     - 49.2 %
+     - route-r4
+   * - route-r4
+     - working tree after 30d780a, two router iterations, jemalloc
+     - detailed route, fill, GDS, whole sign-off run (signoff-r4)
+     - 133,208
+     - -304.0 (SS, extracted)
+     - -72,880 (SS, sign-off)
+     - -126.7 (SS), -101.7 (FF)
+     - 0
+     - 9,787 router violations; 11 deck rules fail in 126 of 630 windows
+     - 48.8 %
+     - route-r4, signoff-r4

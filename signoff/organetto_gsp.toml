@@ -4,10 +4,14 @@ design = "design.json"
 # The block is about 130,000 instances, so every tool gets three times its time-out.
 patience = 3
 
+# The flow variant whose final database is judged; the flow itself writes "base".
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/organetto_gsp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/organetto_gsp/base/6_final.odb"
-gds = "build/flow/results/asap7/organetto_gsp/base/6_final.gds"
+odb = "build/flow/results/asap7/organetto_gsp/$variant/6_final.odb"
+gds = "build/flow/results/asap7/organetto_gsp/$variant/6_final.gds"
 
 # MODES
 [[mode]]

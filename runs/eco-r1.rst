@@ -1,0 +1,33 @@
+ECO run 1: hold repair on the routed database
+=============================================
+
+The first run of the ECO stage (``flow/eco_extract.tcl``, then ``flow/eco.tcl``) at full size, on ``5_3_fillcell.odb`` of route-r4 copied into a flow variant of its own (``eco``), six threads, with the settings committed with this record. It was started by a direct call into the flow, as route-r4 was.
+
+Trial on a small design
+-----------------------
+
+The stage was first tried on the flow's own ``gcd`` design for ASAP7, routed to the end, with a hold margin raised to make work:
+
+* Extracting with OpenRCX and routing in the same session broke it: the router's first iteration ended with "pin not visited" on nets that the ECO had not touched (DRT-0206). Extraction rewrites the wires' encoding. Extraction therefore runs in a session of its own, which writes the SPEF and no database.
+* With every unchanged cell locked, legalization failed (DPL-0036) on a block at 65 % utilization. Cells are now left free, and every cell that legalization moves counts as changed, so its nets are routed again.
+* With both changes the stage inserted 16 hold buffers, moved 42 cells, rerouted 105 nets to 0 violations, and both corners met hold with the margin.
+
+Full size
+---------
+
+Extraction took 2 minutes. With the SPEF read for both corners, the first report agrees with sign-off's figures for the same database (signoff-r4) to 0.1 ps:
+
+::
+
+   [INFO FLW-0961] Routed, slow: setup -304.0 ps, hold -126.7 ps, hold TNS -26245.3 ps
+   [INFO FLW-0961] Routed, fast: setup 166.2 ps, hold -101.7 ps, hold TNS -41477.9 ps
+   [INFO RSZ-0046] Found 7299 endpoints with hold violations.
+       final |       1 |       3 |            0 |    +2.7% |  10.001 |   0.000 | g_bank[0].u_tile_bank.rmw_row[33]$_DFF_P_/SI
+   Took 1423 seconds: repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100 -hold -verbose
+   [INFO FLW-0962] 20236 cells added, resized or moved, 32399 nets to route again
+
+Hold repair took 24 minutes and brought the worst hold slack over both corners to +10.0 ps, the margin, with no TNS left, for 2.7 % more cell area. The database grew from 133,208 to 140,657 instances, so about 7,450 hold buffers were added; the resizer's own count (RSZ-0032, "3") is that of its last pass. Legalization moved cells by 0.1 um on average and 19.8 um at most, and 20,236 cells count as changed: new, resized or moved. The wires of their 32,399 signal nets, a quarter of the block's, were removed. Incremental global routing of those nets took about 25 minutes.
+
+Setup was not repaired: the stage repairs hold only, and the -304 ps at SS stays.
+
+The detailed route of those nets had reached 70 % of its first iteration, with 23,061 violations, when this record was written. Its first iteration routes the removed nets among the wires that stay, and the second reroutes every net. Whether the route converges, and the timing after it, are not known yet.

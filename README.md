@@ -2,34 +2,41 @@
 
 Organetto-GSP is the gather-scatter stream prefetcher and tile memory of a mobile GPU shader core. It takes 16-lane gather groups from the load unit, fetches the 64-byte lines they touch from L2 over AXI4, merges requests to the same line, converts each lane from FP32, FP16, UNORM8 or SNORM8 to FP32 and writes it into a 16 KB tile memory that the shader reads and writes through its own eight-bank port. It also carries the texture unit's 272-bit return bus through two fixed pipeline stages. The block is one flat hardened level in ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 100 C), with 14 SRAM macros.
 
-![Placed layout](runs/placement.png)
+![Routed layout](runs/layout.png)
 
-The block is **not signed off**. It has been taken through scan insertion, the clock tree and global routing at full size, and detailed routing has been started. A clean detailed route, the GDS, the whole sign-off run, power and IR have not been done yet.
+The block is **not signed off**. It has been taken from RTL to GDS at full size, with scan, the clock tree, a detailed route that is not clean, and a whole sign-off run on that route (`runs/signoff-r4.rst`), so that every class of violation is known. Setup misses by 304 ps and hold by 127 ps, the route has 9,787 violations, and LVS finds 396 shorts. An ECO stage that repairs hold on the routed database has been written and tried at full size (`runs/eco-r1.rst`).
 
 ## Targets and results
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| four-line group throughput (`bench_group_cycles`) | at most 8 cycles | 7.75 | bench `+test=throughput` | 151e815 |
+| four-line group throughput (`bench_group_cycles`) | at most 8 cycles | 7.75 | bench `+test=throughput`; sign-off signoff-r4 | 151e815, R4COMMIT |
 | last beat to first tile write | at most 7 edges | 7 (fence at 8) | bench `+test=interleave`, `+test=formats` | 151e815 |
 | placed setup slack at SS and FF, with OCV and uncertainty (ideal clocks) | no worse than -62 ps (5 % of the period) | -9.3 ps, TNS -92.3 ps | place-r5 | a52f435 |
 | setup slack after the clock tree (placement parasitics, SS and FF) | met | +10.1 ps | cts-r4 | cbcf085 |
 | hold slack after the clock tree (placement parasitics, SS and FF, `lite_clk` left to sign-off) | met | -93.3 ps, TNS -31.5 ns after 15,750 hold buffers | cts-r4 | cbcf085 |
 | global route overflow, M2 to M7 | 0 | 0 on every layer, highest use M3 at 37.9 % | route-r1 | cbcf085 |
-| detailed route violations | 0 | 51,054 after the first iteration; the second ran out of the machine's memory | route-r1 | cbcf085 |
-| instances | about 50,000 | 113,665 placed; 133,208 after the tree and hold repair | place-r5, cts-r4 | a52f435, cbcf085 |
-| synthesized cells (locked plan: 100,000, 1.5 times allowed) | 150,000 logic cells | 106,141 at `N_CONV` = 8 | synthesis | 151e815 |
-| utilization (cells, taps and macros over the core) | 46 % at RTL freeze | 45.7 % at placement, 49.2 % after the tree and hold repair | place-r5, cts-r4 | a52f435, cbcf085 |
-| scan | 16 chains, balanced within one flop | 16 chains of 1,357 to 1,358 flops; shift simulation passes on all 16 | place-r5 | a52f435 |
-| RTL line and branch coverage | 90 % | passed | sign-off `coverage` | a85d4e6 |
-| mutants caught | 85 % of all, 70 % in control | 30 of 30 (100 %), 17 of 20 in control (85 %); survivors 98, 102 and 103 listed in `runs/function.rst` | sign-off `mutants` | a85d4e6 |
-| gate-level bench on the synthesized and placed netlists | every run passes | 22 of 22 items pass (11 tests on each netlist, each from three random starts and all ones) | sign-off `gatesim` on the placed database | a85d4e6 |
-| SLVT share of cells | at most 25 % | 0.6 % after the tree (707 of 126,584 cells) | cts-r4 | cbcf085 |
-| static IR drop per rail at the workload's power | 2.4 % (3 % at 1.25 times) | not run | | |
-| setup and hold in `func` and `shift` at SS and FF, routed | met | not run | | |
-| DRC and LVS | clean | not run | | |
+| detailed route violations | 0 | 9,787 after the router's two iterations (51,054 after the first); sign-off counts 8,787 | route-r4, signoff-r4 | R4COMMIT |
+| setup in `func` and `shift` at SS, TT and FF, routed and extracted | met | -304.0 ps at SS in `func` (594 endpoints, TNS -72.9 ns); +46.2 ps at TT, +226.3 ps at FF; `shift` +1,458 ps at SS | signoff-r4 | R4COMMIT |
+| hold in `func` and `shift` at SS, TT and FF, routed and extracted | met | -126.7 ps at SS, -111.7 ps at TT, -101.7 ps at FF (2,803 endpoints) | signoff-r4 | R4COMMIT |
+| port register skew and clock slew | 62.5 ps, 60 ps | 84.6 ps at SS (32 of 3,715 port registers), 139.8 ps at TT (70 pins) | signoff-r4 | R4COMMIT |
+| slew and capacitance | Liberty limits | 886 pins over slew at SS, 3 over capacitance | signoff-r4 | R4COMMIT |
+| DRC | no rule beyond a stock block's | 705 markers of 11 rules in 126 of 630 windows | signoff-r4 | R4COMMIT |
+| LVS | clean | 396 shorts | signoff-r4 | R4COMMIT |
+| instances | about 50,000 | 113,665 placed; 133,208 after the tree, hold repair and routing | place-r5, cts-r4, route-r4 | a52f435, cbcf085, R4COMMIT |
+| synthesized cells (locked plan: 100,000, 1.5 times allowed) | 150,000 logic cells | 106,141 at `N_CONV` = 8 | synthesis; signoff-r4 | 151e815, R4COMMIT |
+| utilization (cells and macros over the core) | 46 % at RTL freeze | 45.4 % at placement, 48.8 % in the final database | own check `utilization`, route-r4 | R4COMMIT |
+| scan | 16 chains, balanced within one flop; shift through every chain | 16 chains of 1,357 to 1,358 flops; the shift simulation passes on all 16 in the final netlist | `make scan-shift`, route-r4 | R4COMMIT |
+| RTL line and branch coverage | 90 % | lines 100 %, branches 99.5 % | signoff-r4 | R4COMMIT |
+| mutants caught | 85 % of all, 70 % in control | 30 of 30 (100 %), 17 of 20 in control (85 %); survivors 98, 102 and 103 listed in `runs/function.rst` | signoff-r4 | R4COMMIT |
+| gate-level bench on the synthesized and final netlists | every run passes | 22 of 22 items pass | signoff-r4 | R4COMMIT |
+| equivalence, synthesized to final netlist | proved | passed | signoff-r4 | R4COMMIT |
+| SLVT share of cells | at most 25 % | 0.6 % in the final database (707 of 126,584 cells) | own check `slvt_share`, route-r4 | R4COMMIT |
+| clock skew and insertion of the `core_clk` registers | reported | SS: 349 to 489 ps, mean 397, skew 140 ps; FF: skew 116 ps. SRAM clock pins mean 372 ps at SS | own check `clock_skew`, route-r4 | R4COMMIT |
+| power in the workload run | reported | 79.3 mW with the SRAMs' added power (62.1 mW in the instances, 40.8 mW of it in the macros' Liberty power) | signoff-r4 (power run) | R4COMMIT |
+| static IR drop per rail at the workload's power | 2.4 % (3 % at 1.25 times) | VDD 3.88 % (27.2 mV), VSS 3.79 % (26.6 mV) at the tag macros in the centre; 4.85 % and 4.74 % at 1.25 times (own check `ir_125`, maps `runs/ir_vdd.png`, `runs/ir_vss.png`) | signoff-r4 (IR run) | R4COMMIT |
 
-Figures that rest on the SRAMs' typical-only Liberty are estimates. The run records are in `runs/`, and `runs/runs.rst` is their table. Coverage and mutants come from the sign-off run `--only lock,design,bench,coverage,mutants` on the working tree of a85d4e6, and the gate-level figures from a run of `gatesim` on a copy of the configuration pointed at the placed database.
+Figures that rest on the SRAMs' typical-only Liberty are estimates. The run records are in `runs/`, and `runs/runs.rst` is their table. The sign-off figures come from the whole run `signoff run signoff/organetto_gsp.toml --record` on the routed database of route-r4, except power and IR, which come from `--only power,ir` on the same route finished again with the scan output buffers renamed (`runs/signoff-r4.rst`). The own-check figures come from `make check-utilization`, `check-slvt-share` and `check-clock-skew` on that database.
 
 ## RTL freeze
 
@@ -48,14 +55,20 @@ The outline comes from 46 % utilization at about 2:1, (16,084 x 1.03 + 9,496) / 
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the review tables, Murphi models of the merge table (`make model`), the Python reference model, the full RTL at the planned size, the top-level bench with eleven runs, coverage and mutants in CI, constraints for both modes, the floorplan, pin plan, power grid and bump map, scan insertion with 16 chains and its shift simulation, placement, the clock tree, and global routing without overflow.
+Closed: the specification and interface (`doc/`), the review tables, Murphi models of the merge table (`make model`), the Python reference model, the full RTL at the planned size, the top-level bench with eleven runs, coverage and mutants in CI, constraints for both modes, the floorplan, pin plan, power grid and bump map, scan insertion with 16 chains and its shift simulation on the final netlist, placement, the clock tree, global routing without overflow, a detailed route to GDS, and the first whole sign-off run.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` and its cause in the run records. In the order we would take them:
 
-* Detailed routing. The router needs about 45 GB at this size whatever its thread count, and the first route was stopped by the kernel at the machine's 47 GB at the start of its second iteration, with 51,054 violations after the first.
-* Hold. The clock tree leaves 160 ps of skew between gated and ungated branches at SS, and hold repair left -93 ps after 15,750 buffers. Repair at global route is skipped because it did not converge in time. The next steps are a better balanced tree and an ECO on the routed database.
-* Hold from and to `lite_clk`, which the flow cannot repair with both corners loaded (the specification, Clock tree). A single-corner analysis found 11 real misses at SS and 18 at FF.
-* The GDS, the whole sign-off run in both modes, power and IR with each macro's power and duty, the drop maps, and the hand-off views (`make views`, not run yet).
+* Placement density. The placer packed the logic into the middle of the die at its density target of 0.55 and left the corners nearly empty (`runs/layout.png`). A third of the 9,787 router violations, and most of the DRC markers, lie in the centre channel. The next placement needs a lower density target and more room in that channel.
+* Repair after global routing. It was skipped because its hold repair was too slow, and the routed setup then missed by 304 ps on long wires that it would have buffered; 886 pins break the slew limit. The next run repairs setup and design rules at global route, and leaves hold to the ECO stage.
+* Hold between scan neighbours. Four fifths of the hold TNS after the tree is on scan inputs between chain neighbours on different clock branches. Restitching each chain by clock arrival after the tree cut the estimated shortfall from 30.3 ns to 1.4 ns for 2 % more wire (`runs/cts-r4.rst`); it has not been written yet.
+* The ECO stage (`flow/eco_extract.tcl`, `flow/eco.tcl`) repaired hold on the routed database to +10 ps with extracted parasitics, but its reroute of 32,399 nets had not finished when this was written (`runs/eco-r1.rst`).
+* Clock skew between gated and ungated branches (140 ps at SS), which breaks the port register skew limit on 32 registers and the clock slew limit on 70 pins.
+* Hold from and to `lite_clk`, which the flow cannot repair with both corners loaded (the specification, Clock tree).
+* The `rtl` check pairs registers of `u_bank_xbar`, `u_line_sort` and one waiter wrongly because their netlist names differ from the RTL's; equiv and gatesim pass.
+* Port buffers on `scan_in[3]`, `[4]` and `[15]`, and the scan output nets' parasitics, both from the scan stitching.
+* The workload run never reads the high line buffer and never uses the second waiter, so the power run is not the all-macro peak (design review S5).
+* The hand-off views (`make views`, not run yet).
 * The cell count is about twice the requirements' estimate of 50,000 instances; `runs/synth-n16.rst` records the count and the choice of `N_CONV`.
 
 ## Using the repository
@@ -70,11 +83,11 @@ The whole sign-off, from a clean checkout to GDS:
 
     make signoff
 
-It runs the flow to GDS, the scan shift simulation through every chain of the final netlist (`make scan-shift`), `signoff run signoff/organetto_gsp.toml`, and the project's own checks (`make own-checks`: utilization, SLVT share, clock skew and insertion delay, and the drop at 1.25 times the peak power) with their self-test. It takes several hours.
+It runs the flow to GDS (synthesis, floorplan with the scan swap, placement with the chain stitching, the clock tree, routing, the ECO stage and finishing), the scan shift simulation through every chain of the final netlist (`make scan-shift`), `signoff run signoff/organetto_gsp.toml`, and the project's own checks (`make own-checks`: utilization, SLVT share, clock skew and insertion delay, and the drop at 1.25 times the peak power) with their self-test. By the stage times in `runs/` it takes about eight hours: at this size the detailed router alone takes 90 minutes and peaks at 45 GB, so the machine needs swap beside its 47 GB. The route of route-r4 and the records in `runs/` were made by calling the flow's steps directly, stage by stage, not by one `make signoff`; the committed flow has not yet been run end to end.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` (the flow, under `build/flow`), `make views` (LEF, Liberty at SS and FF, netlist, SPEF, GDS and SDC under `build/views`), `make model` (the Murphi models; needs the Debian package `rumur`, not run in CI), `make refmodel`, `make bump-map`, `make place-picture` and `make route-picture` (need ImageMagick).
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` (the flow, under `build/flow`), `make views` (LEF, Liberty at SS and FF, netlist, SPEF, GDS and SDC under `build/views`), `make model` (the Murphi models; needs the Debian package `rumur`, not run in CI), `make refmodel`, `make bump-map`, `make place-picture`, `layout-picture` and `route-picture` (need ImageMagick).
 
-Tools the project needs: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog and Python 3.
+Tools the project needs: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3, and jemalloc (the Debian package `libjemalloc2`) for routing and the stages after it.
 
 ## Layout
 

@@ -1,7 +1,7 @@
 ECO run 1: hold repair on the routed database
 =============================================
 
-The first run of the ECO stage (``flow/eco_extract.tcl``, then ``flow/eco.tcl``) at full size, on ``5_3_fillcell.odb`` of route-r4 copied into a flow variant of its own (``eco``), six threads, with the settings committed with this record. It was started by a direct call into the flow, as route-r4 was.
+The first run of the ECO stage (``flow/eco_extract.tcl``, then ``flow/eco.tcl``) at full size, on ``5_3_fillcell.odb`` of route-r4 copied into a flow variant of its own (``eco``), six threads, with the settings of ee45349. It was started by a direct call into the flow, as route-r4 was.
 
 Trial on a small design
 -----------------------

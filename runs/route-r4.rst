@@ -11,7 +11,7 @@ Detailed routing on twelve threads with ``DETAILED_ROUTE_END_ITERATION`` = 20, u
 Run 4
 -----
 
-Detailed routing on fourteen threads with ``DETAILED_ROUTE_END_ITERATION`` = 1, under jemalloc, with the settings of the working tree after 30d780a (``flow/config.mk`` as committed with this record). Pin access took 5 minutes, the first iteration 39 and the second 43; the whole step took 90 minutes.
+Detailed routing on fourteen threads with ``DETAILED_ROUTE_END_ITERATION`` = 1, under jemalloc, with the settings of ee45349 (the working tree after 30d780a, committed with this record). Pin access took 5 minutes, the first iteration 39 and the second 43; the whole step took 90 minutes.
 
 ::
 

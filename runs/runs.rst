@@ -106,7 +106,7 @@ One row per run that decided something. Slack is in ps, the worst over the slow 
      - 49.2 %
      - route-r1
    * - route-r3
-     - working tree after 30d780a, 20 router iterations, jemalloc
+     - working tree after 30d780a (settings as in ee45349, with 20 router iterations), jemalloc
      - detailed route stopped by hand in its second iteration
      - 133,208
      -
@@ -117,7 +117,7 @@ One row per run that decided something. Slack is in ps, the worst over the slow 
      - 49.2 %
      - route-r4
    * - route-r4
-     - working tree after 30d780a, two router iterations, jemalloc
+     - ee45349 (route settings), two router iterations, jemalloc
      - detailed route, fill, GDS, whole sign-off run (signoff-r4)
      - 133,208
      - -304.0 (SS, extracted)

@@ -6,7 +6,7 @@ The first whole sign-off run, on the database of route-r4 (two router iterations
 Run
 ---
 
-``signoff run signoff/organetto_gsp.toml -j 9 --record`` on the working tree after 30d780a, whose flow changes are committed with this record. It took 117 minutes; the timing audit of the ports at SS (one thread for each mode) took most of it. ``runs/signoff.csv`` holds its 15 recorded figures.
+``signoff run signoff/organetto_gsp.toml -j 9 --record`` on the working tree after 30d780a, whose flow changes are committed as ee45349. It took 117 minutes; the timing audit of the ports at SS (one thread for each mode) took most of it. ``runs/signoff.csv`` holds its 15 recorded figures.
 
 ::
 

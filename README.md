@@ -10,31 +10,31 @@ The block is **not signed off**. It has been taken from RTL to GDS at full size,
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| four-line group throughput (`bench_group_cycles`) | at most 8 cycles | 7.75 | bench `+test=throughput`; sign-off signoff-r4 | 151e815, R4COMMIT |
+| four-line group throughput (`bench_group_cycles`) | at most 8 cycles | 7.75 | bench `+test=throughput`; sign-off signoff-r4 | 151e815, ee45349 |
 | last beat to first tile write | at most 7 edges | 7 (fence at 8) | bench `+test=interleave`, `+test=formats` | 151e815 |
 | placed setup slack at SS and FF, with OCV and uncertainty (ideal clocks) | no worse than -62 ps (5 % of the period) | -9.3 ps, TNS -92.3 ps | place-r5 | a52f435 |
 | setup slack after the clock tree (placement parasitics, SS and FF) | met | +10.1 ps | cts-r4 | cbcf085 |
 | hold slack after the clock tree (placement parasitics, SS and FF, `lite_clk` left to sign-off) | met | -93.3 ps, TNS -31.5 ns after 15,750 hold buffers | cts-r4 | cbcf085 |
 | global route overflow, M2 to M7 | 0 | 0 on every layer, highest use M3 at 37.9 % | route-r1 | cbcf085 |
-| detailed route violations | 0 | 9,787 after the router's two iterations (51,054 after the first); sign-off counts 8,787 | route-r4, signoff-r4 | R4COMMIT |
-| setup in `func` and `shift` at SS, TT and FF, routed and extracted | met | -304.0 ps at SS in `func` (594 endpoints, TNS -72.9 ns); +46.2 ps at TT, +226.3 ps at FF; `shift` +1,458 ps at SS | signoff-r4 | R4COMMIT |
-| hold in `func` and `shift` at SS, TT and FF, routed and extracted | met | -126.7 ps at SS, -111.7 ps at TT, -101.7 ps at FF (2,803 endpoints) | signoff-r4 | R4COMMIT |
-| port register skew and clock slew | 62.5 ps, 60 ps | 84.6 ps at SS (32 of 3,715 port registers), 139.8 ps at TT (70 pins) | signoff-r4 | R4COMMIT |
-| slew and capacitance | Liberty limits | 886 pins over slew at SS, 3 over capacitance | signoff-r4 | R4COMMIT |
-| DRC | no rule beyond a stock block's | 705 markers of 11 rules in 126 of 630 windows | signoff-r4 | R4COMMIT |
-| LVS | clean | 396 shorts | signoff-r4 | R4COMMIT |
-| instances | about 50,000 | 113,665 placed; 133,208 after the tree, hold repair and routing | place-r5, cts-r4, route-r4 | a52f435, cbcf085, R4COMMIT |
-| synthesized cells (locked plan: 100,000, 1.5 times allowed) | 150,000 logic cells | 106,141 at `N_CONV` = 8 | synthesis; signoff-r4 | 151e815, R4COMMIT |
-| utilization (cells and macros over the core) | 46 % at RTL freeze | 45.4 % at placement, 48.8 % in the final database | own check `utilization`, route-r4 | R4COMMIT |
-| scan | 16 chains, balanced within one flop; shift through every chain | 16 chains of 1,357 to 1,358 flops; the shift simulation passes on all 16 in the final netlist | `make scan-shift`, route-r4 | R4COMMIT |
-| RTL line and branch coverage | 90 % | lines 100 %, branches 99.5 % | signoff-r4 | R4COMMIT |
-| mutants caught | 85 % of all, 70 % in control | 30 of 30 (100 %), 17 of 20 in control (85 %); survivors 98, 102 and 103 listed in `runs/function.rst` | signoff-r4 | R4COMMIT |
-| gate-level bench on the synthesized and final netlists | every run passes | 22 of 22 items pass | signoff-r4 | R4COMMIT |
-| equivalence, synthesized to final netlist | proved | passed | signoff-r4 | R4COMMIT |
-| SLVT share of cells | at most 25 % | 0.6 % in the final database (707 of 126,584 cells) | own check `slvt_share`, route-r4 | R4COMMIT |
-| clock skew and insertion of the `core_clk` registers | reported | SS: 349 to 489 ps, mean 397, skew 140 ps; FF: skew 116 ps. SRAM clock pins mean 372 ps at SS | own check `clock_skew`, route-r4 | R4COMMIT |
-| power in the workload run | reported | 79.3 mW with the SRAMs' added power (62.1 mW in the instances, 40.8 mW of it in the macros' Liberty power) | signoff-r4 (power run) | R4COMMIT |
-| static IR drop per rail at the workload's power | 2.4 % (3 % at 1.25 times) | VDD 3.88 % (27.2 mV), VSS 3.79 % (26.6 mV) at the tag macros in the centre; 4.85 % and 4.74 % at 1.25 times (own check `ir_125`, maps `runs/ir_vdd.png`, `runs/ir_vss.png`) | signoff-r4 (IR run) | R4COMMIT |
+| detailed route violations | 0 | 9,787 after the router's two iterations (51,054 after the first); sign-off counts 8,787 | route-r4, signoff-r4 | ee45349 |
+| setup in `func` and `shift` at SS, TT and FF, routed and extracted | met | -304.0 ps at SS in `func` (594 endpoints, TNS -72.9 ns); +46.2 ps at TT, +226.3 ps at FF; `shift` +1,458 ps at SS | signoff-r4 | ee45349 |
+| hold in `func` and `shift` at SS, TT and FF, routed and extracted | met | -126.7 ps at SS, -111.7 ps at TT, -101.7 ps at FF (2,803 endpoints) | signoff-r4 | ee45349 |
+| port register skew and clock slew | 62.5 ps, 60 ps | 84.6 ps at SS (32 of 3,715 port registers), 139.8 ps at TT (70 pins) | signoff-r4 | ee45349 |
+| slew and capacitance | Liberty limits | 886 pins over slew at SS, 3 over capacitance | signoff-r4 | ee45349 |
+| DRC | no rule beyond a stock block's | 705 markers of 11 rules in 126 of 630 windows | signoff-r4 | ee45349 |
+| LVS | clean | 396 shorts | signoff-r4 | ee45349 |
+| instances | about 50,000 | 113,665 placed; 133,208 after the tree, hold repair and routing | place-r5, cts-r4, route-r4 | a52f435, cbcf085, ee45349 |
+| synthesized cells (locked plan: 100,000, 1.5 times allowed) | 150,000 logic cells | 106,141 at `N_CONV` = 8 | synthesis; signoff-r4 | 151e815, ee45349 |
+| utilization (cells and macros over the core) | 46 % at RTL freeze | 45.4 % at placement, 48.8 % in the final database | own check `utilization`, route-r4 | ee45349 |
+| scan | 16 chains, balanced within one flop; shift through every chain | 16 chains of 1,357 to 1,358 flops; the shift simulation passes on all 16 in the final netlist | `make scan-shift`, route-r4 | ee45349 |
+| RTL line and branch coverage | 90 % | lines 100 %, branches 99.5 % | signoff-r4 | ee45349 |
+| mutants caught | 85 % of all, 70 % in control | 30 of 30 (100 %), 17 of 20 in control (85 %); survivors 98, 102 and 103 listed in `runs/function.rst` | signoff-r4 | ee45349 |
+| gate-level bench on the synthesized and final netlists | every run passes | 22 of 22 items pass | signoff-r4 | ee45349 |
+| equivalence, synthesized to final netlist | proved | passed | signoff-r4 | ee45349 |
+| SLVT share of cells | at most 25 % | 0.6 % in the final database (707 of 126,584 cells) | own check `slvt_share`, route-r4 | ee45349 |
+| clock skew and insertion of the `core_clk` registers | reported | SS: 349 to 489 ps, mean 397, skew 140 ps; FF: skew 116 ps. SRAM clock pins mean 372 ps at SS | own check `clock_skew`, route-r4 | ee45349 |
+| power in the workload run | reported | 79.3 mW with the SRAMs' added power (62.1 mW in the instances, 40.8 mW of it in the macros' Liberty power) | signoff-r4 (power run) | ee45349 |
+| static IR drop per rail at the workload's power | 2.4 % (3 % at 1.25 times) | VDD 3.88 % (27.2 mV), VSS 3.79 % (26.6 mV) at the tag macros in the centre; 4.85 % and 4.74 % at 1.25 times (own check `ir_125`, maps `runs/ir_vdd.png`, `runs/ir_vss.png`) | signoff-r4 (IR run) | ee45349 |
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates. The run records are in `runs/`, and `runs/runs.rst` is their table. The sign-off figures come from the whole run `signoff run signoff/organetto_gsp.toml --record` on the routed database of route-r4, except power and IR, which come from `--only power,ir` on the same route finished again with the scan output buffers renamed (`runs/signoff-r4.rst`). The own-check figures come from `make check-utilization`, `check-slvt-share` and `check-clock-skew` on that database.
 

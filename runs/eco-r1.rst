@@ -30,4 +30,11 @@ Hold repair took 24 minutes and brought the worst hold slack over both corners t
 
 Setup was not repaired: the stage repairs hold only, and the -304 ps at SS stays.
 
-The detailed route of those nets had reached 70 % of its first iteration, with 23,061 violations, when this record was written. Its first iteration routes the removed nets among the wires that stay, and the second reroutes every net. Whether the route converges, and the timing after it, are not known yet.
+The detailed route took 12 minutes for pin access and 91 for its first iteration on six threads, which routes the removed nets among the wires that stay:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 41373.
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+That is four times the 9,787 that the route started with: the removed nets cross a quarter of the block, and the new wires meet the old ones in the crowded centre. The second iteration reroutes every net, and it had just started when this record was written, on six threads. Whether the route gets back under its starting count, and the timing after it, are not known yet. Removing every wire of a quarter of the nets is close to a new route; an ECO this large is better made before detailed routing, at the clock tree or global route, and the ECO stage kept for the last few hundred endpoints.

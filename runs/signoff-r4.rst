@@ -43,7 +43,7 @@ Open items
      - The router's 1,534 shorts.
    * - parasitics
      - 32 of 128,187 nets without full parasitics
-     - The 16 scan output nets, whose buffers were named ``scan_out[i]_buffer``, and nets that the route leaves open.
+     - The scan output buffers' names. On the renamed database (below) ``signoff run --only parasitics --out build/signoff/parasitics-r4`` passes at all three corners, so no net was left open by the route; the pending row is removed.
    * - rtl
      - 975 of 21,915 registers and 134 macro inputs differ
      - The 29 registers that differ and the 51 without a partner lie in ``u_bank_xbar``, ``u_line_sort`` and one waiter, whose netlist names do not match the RTL's (for example ``set_bank[0][3]`` to ``[0][5]`` in the netlist against ``set_bank[1][0]`` to ``[1][2]``), so the comparison pairs them wrongly. Not resolved; equiv and gatesim pass on the same netlist.

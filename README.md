@@ -66,7 +66,7 @@ Open, each with its figure in `signoff/pending` and its cause in the run records
 * Clock skew between gated and ungated branches (140 ps at SS), which breaks the port register skew limit on 32 registers and the clock slew limit on 70 pins.
 * Hold from and to `lite_clk`, which the flow cannot repair with both corners loaded (the specification, Clock tree).
 * The `rtl` check pairs registers of `u_bank_xbar`, `u_line_sort` and one waiter wrongly because their netlist names differ from the RTL's; equiv and gatesim pass.
-* Port buffers on `scan_in[3]`, `[4]` and `[15]`, and the scan output nets' parasitics, both from the scan stitching.
+* Port buffers on `scan_in[3]`, `[4]` and `[15]`, which the scan stitching leaves out.
 * The workload run never reads the high line buffer and never uses the second waiter, so the power run is not the all-macro peak (design review S5).
 * The hand-off views (`make views`, not run yet).
 * The cell count is about twice the requirements' estimate of 50,000 instances; `runs/synth-n16.rst` records the count and the choice of `N_CONV`.

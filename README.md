@@ -77,7 +77,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/organetto_gsp.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation (`tests/reset_xcheck.sh`, Icarus), the reference model's self-test and vector check, the scan shift simulation's self-test on a small netlist, the flow through placement with scan, `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.tcl`). On eight threads it took 31 minutes from a clean clone, over the 20 minutes CI aims at.
+It runs `signoff run signoff/organetto_gsp.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation (`tests/reset_xcheck.sh`, Icarus), the reference model's self-test and vector check, the scan shift simulation's self-test on a small netlist, the flow through placement with scan, `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.tcl`). On eight threads it took 31 minutes from a clean clone of 71430ea, and 44 minutes from one of ee45349 with the machine shared with a route, over the 20 minutes CI aims at.
 
 The whole sign-off, from a clean checkout to GDS:
 

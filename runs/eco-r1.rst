@@ -37,4 +37,23 @@ The detailed route took 12 minutes for pin access and 91 for its first iteration
    [INFO DRT-0199]   Number of violations = 41373.
    [INFO DRT-0195] Start 1st optimization iteration.
 
-That is four times the 9,787 that the route started with: the removed nets cross a quarter of the block, and the new wires meet the old ones in the crowded centre. The second iteration reroutes every net, and it had just started when this record was written, on six threads. Whether the route gets back under its starting count, and the timing after it, are not known yet. Removing every wire of a quarter of the nets is close to a new route; an ECO this large is better made before detailed routing, at the clock tree or global route, and the ECO stage kept for the last few hundred endpoints.
+That is four times the 9,787 that the route started with: the removed nets cross a quarter of the block, and the new wires meet the old ones in the crowded centre. The second iteration, which reroutes every net, took 81 minutes; the stage took 4 hours in all, 2 hours 52 minutes of it in detailed routing:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 10418.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    256      0    115      0     48      0     23      0
+   EOL                  0    588      0    186      0    194      0     17      0      7      0      1
+   Metal Spacing      465    576      0   1481      0    226      0     24      0     12      0      1
+   Recheck              1     27      0     28      0      3      0      0      0      0      0      0
+   Short                0    787     26    784      4    347      1     33      0     16      0      3
+   eolKeepOut           0   2643      0    574      0    813      0     72      0     33      0      3
+   Total wire length = 1136503 um.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO FLW-0961] After the ECO, new nets estimated, slow: setup -304.0 ps, hold 10.9 ps, hold TNS 0.0 ps
+   [INFO FLW-0961] After the ECO, new nets estimated, fast: setup 118.5 ps, hold 10.0 ps, hold TNS 0.0 ps
+
+The ECO database has 10,418 router violations, 631 more than before it, and 3.4 % more wire. With the routed parasitics of the old nets and the resizer's estimates for the new ones, hold meets the margin at both corners, and setup at SS is unchanged at -304.0 ps. These hold figures are not extracted: the new nets have no SPEF in this session.
+
+Removing every wire of a quarter of the nets is close to a new route. An ECO this large belongs before detailed routing, at the clock tree or at global route, and the ECO stage should be kept for the last few hundred endpoints. The stage does not repair setup yet.

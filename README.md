@@ -4,7 +4,7 @@ Organetto-GSP is the gather-scatter stream prefetcher and tile memory of a mobil
 
 ![Routed layout](runs/layout.png)
 
-The block is **not signed off**. It has been taken from RTL to GDS at full size, with scan, the clock tree, a detailed route that is not clean, and a whole sign-off run on that route (`runs/signoff-r4.rst`), so that every class of violation is known. Setup misses by 304 ps and hold by 127 ps, the route has 9,787 violations, and LVS finds 396 shorts. An ECO stage that repairs hold on the routed database has been written and tried at full size (`runs/eco-r1.rst`).
+The block is **not signed off**. It has been taken from RTL to GDS at full size, with scan, the clock tree, a detailed route that is not clean, and a whole sign-off run on that route (`runs/signoff-r4.rst`), so that every class of violation is known. Setup misses by 304 ps and hold by 127 ps, the route has 9,787 violations, and LVS finds 396 shorts. An ECO stage that repairs hold on the routed database has been written and run at full size (`runs/eco-r1.rst`).
 
 ## Targets and results
 
@@ -62,7 +62,7 @@ Open, each with its figure in `signoff/pending` and its cause in the run records
 * Placement density. The placer packed the logic into the middle of the die at its density target of 0.55 and left the corners nearly empty (`runs/layout.png`). A third of the 9,787 router violations, and most of the DRC markers, lie in the centre channel. The next placement needs a lower density target and more room in that channel.
 * Repair after global routing. It was skipped because its hold repair was too slow, and the routed setup then missed by 304 ps on long wires that it would have buffered; 886 pins break the slew limit. The next run repairs setup and design rules at global route, and leaves hold to the ECO stage.
 * Hold between scan neighbours. Four fifths of the hold TNS after the tree is on scan inputs between chain neighbours on different clock branches. Restitching each chain by clock arrival after the tree cut the estimated shortfall from 30.3 ns to 1.4 ns for 2 % more wire (`runs/cts-r4.rst`); it has not been written yet.
-* The ECO stage (`flow/eco_extract.tcl`, `flow/eco.tcl`) repaired hold on the routed database to +10 ps with extracted parasitics, but its reroute of 32,399 nets, a quarter of the block, ended its first router iteration with 41,373 violations and had not finished when this was written (`runs/eco-r1.rst`). An ECO this large belongs before detailed routing.
+* The ECO stage (`flow/eco_extract.tcl`, `flow/eco.tcl`) repaired hold on the routed database to +10 ps with extracted parasitics and about 7,450 buffers, and rerouted the 32,399 nets it touched, a quarter of the block, in 2 hours 52 minutes, ending with 10,418 router violations against 9,787 before it (`runs/eco-r1.rst`). Its hold figures after the reroute are not yet extracted, and it does not repair setup. An ECO this large belongs before detailed routing.
 * Clock skew between gated and ungated branches (140 ps at SS), which breaks the port register skew limit on 32 registers and the clock slew limit on 70 pins.
 * Hold from and to `lite_clk`, which the flow cannot repair with both corners loaded (the specification, Clock tree).
 * The `rtl` check pairs registers of `u_bank_xbar`, `u_line_sort` and one waiter wrongly because their netlist names differ from the RTL's; equiv and gatesim pass.

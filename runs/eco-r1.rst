@@ -57,3 +57,19 @@ That is four times the 9,787 that the route started with: the removed nets cross
 The ECO database has 10,418 router violations, 631 more than before it, and 3.4 % more wire. With the routed parasitics of the old nets and the resizer's estimates for the new ones, hold meets the margin at both corners, and setup at SS is unchanged at -304.0 ps. These hold figures are not extracted: the new nets have no SPEF in this session.
 
 Removing every wire of a quarter of the nets is close to a new route. An ECO this large belongs before detailed routing, at the clock tree or at global route, and the ECO stage should be kept for the last few hundred endpoints. The stage does not repair setup yet.
+
+Sign-off timing of the ECO database
+-----------------------------------
+
+The ECO database was finished into its own flow variant (``eco``: fill, final report with the renaming hook, GDS) and its timing run by sign-off alone: ``signoff run signoff/organetto_gsp.toml -D variant=eco --only slack -j 14 --out build/signoff/eco-slack``.
+
+::
+
+   fail setup/func/SS: -0.28425 ns (at least 0), l2_rdata[55] to u_fill.beat_data[55]$_DFF_P_/D; 632 of 45038 endpoints miss, by 44.82 ns in all
+   fail hold/func/SS: -0.064604 ns (at least 0), u_csr.cfg_rdata[23]$_SDFFE_PN0P_/QN to u_csr.hits_count[29]$_SDFF_PN0_/SI; 12 of 45032 endpoints miss, by 0.5247 ns in all
+   fail setup/func/TT: -0.017943 ns (at least 0), l2_rdata[55] to u_fill.beat_data[55]$_DFF_P_/D; 1 of 45038 endpoints miss, by 0.01794 ns in all
+   fail hold/func/TT: -0.054789 ns (at least 0), u_csr.cfg_rdata[23]$_SDFFE_PN0P_/QN to u_csr.hits_count[29]$_SDFF_PN0_/SI; 52 of 45032 endpoints miss, by 0.7283 ns in all
+   fail hold/func/FF: -0.049605 ns (at least 0), u_csr.cfg_rdata[13]$_SDFFE_PN0P_/QN to u_csr.misses_count[14]$_SDFF_PN0_/SI; 78 of 45032 endpoints miss, by 1.276 ns in all
+   fail removal/shift/SS: -0.010143 ns (at least 0), core_rst_n to u_core_reset.u_sync_a1/SETN; 2 of 4 endpoints miss, by 0.01943 ns in all
+
+Against signoff-r4 on the database before the ECO, hold went from -126.7 ps at SS (1,570 endpoints) and -101.7 ps at FF (2,803 endpoints, -42.1 ns) to -64.6 ps at SS (12 endpoints) and -49.6 ps at FF (78 endpoints, -1.3 ns). What is left lies between configuration registers of ``u_csr``, on ``lite_clk``, whose hold the flow and the ECO stage leave out of repair. Setup at SS is -284.3 ps (632 endpoints, -44.8 ns), now worst from the ``l2_rdata`` port; removal from ``core_rst_n`` in ``shift`` went from -4.8 to -10.1 ps. Only slack was run on this database; its routing, DRC, LVS, power and IR were not judged.

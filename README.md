@@ -18,7 +18,7 @@ The block is **not signed off**. It has been taken from RTL to GDS at full size,
 | global route overflow, M2 to M7 | 0 | 0 on every layer, highest use M3 at 37.9 % | route-r1 | cbcf085 |
 | detailed route violations | 0 | 9,787 after the router's two iterations (51,054 after the first); sign-off counts 8,787 | route-r4, signoff-r4 | ee45349 |
 | setup in `func` and `shift` at SS, TT and FF, routed and extracted | met | -304.0 ps at SS in `func` (594 endpoints, TNS -72.9 ns); +46.2 ps at TT, +226.3 ps at FF; `shift` +1,458 ps at SS | signoff-r4 | ee45349 |
-| hold in `func` and `shift` at SS, TT and FF, routed and extracted | met | -126.7 ps at SS, -111.7 ps at TT, -101.7 ps at FF (2,803 endpoints) | signoff-r4 | ee45349 |
+| hold in `func` and `shift` at SS, TT and FF, routed and extracted | met | -126.7 ps at SS, -111.7 ps at TT, -101.7 ps at FF (2,803 endpoints); after the ECO stage -64.6 ps at SS, -49.6 ps at FF (78 endpoints, all on `lite_clk`), setup -284.3 ps at SS | signoff-r4; eco-r1 (`--only slack`) | ee45349 |
 | port register skew and clock slew | 62.5 ps, 60 ps | 84.6 ps at SS (32 of 3,715 port registers), 139.8 ps at TT (70 pins) | signoff-r4 | ee45349 |
 | slew and capacitance | Liberty limits | 886 pins over slew at SS, 3 over capacitance | signoff-r4 | ee45349 |
 | DRC | no rule beyond a stock block's | 705 markers of 11 rules in 126 of 630 windows | signoff-r4 | ee45349 |
@@ -62,7 +62,7 @@ Open, each with its figure in `signoff/pending` and its cause in the run records
 * Placement density. The placer packed the logic into the middle of the die at its density target of 0.55 and left the corners nearly empty (`runs/layout.png`). A third of the 9,787 router violations, and most of the DRC markers, lie in the centre channel. The next placement needs a lower density target and more room in that channel.
 * Repair after global routing. It was skipped because its hold repair was too slow, and the routed setup then missed by 304 ps on long wires that it would have buffered; 886 pins break the slew limit. The next run repairs setup and design rules at global route, and leaves hold to the ECO stage.
 * Hold between scan neighbours. Four fifths of the hold TNS after the tree is on scan inputs between chain neighbours on different clock branches. Restitching each chain by clock arrival after the tree cut the estimated shortfall from 30.3 ns to 1.4 ns for 2 % more wire (`runs/cts-r4.rst`); it has not been written yet.
-* The ECO stage (`flow/eco_extract.tcl`, `flow/eco.tcl`) repaired hold on the routed database to +10 ps with extracted parasitics and about 7,450 buffers, and rerouted the 32,399 nets it touched, a quarter of the block, in 2 hours 52 minutes, ending with 10,418 router violations against 9,787 before it (`runs/eco-r1.rst`). Its hold figures after the reroute are not yet extracted, and it does not repair setup. An ECO this large belongs before detailed routing.
+* The ECO stage (`flow/eco_extract.tcl`, `flow/eco.tcl`) repaired hold on the routed database to +10 ps with extracted parasitics and about 7,450 buffers, and rerouted the 32,399 nets it touched, a quarter of the block, in 2 hours 52 minutes, ending with 10,418 router violations against 9,787 before it (`runs/eco-r1.rst`). Sign-off's timing of the ECO database gives hold -64.6 ps at SS (12 endpoints) and -49.6 ps at FF (78 endpoints), all between `lite_clk` configuration registers, which the flow leaves out of repair, and setup -284.3 ps at SS; only slack was run on it. The stage does not repair setup. An ECO this large belongs before detailed routing.
 * Clock skew between gated and ungated branches (140 ps at SS), which breaks the port register skew limit on 32 registers and the clock slew limit on 70 pins.
 * Hold from and to `lite_clk`, which the flow cannot repair with both corners loaded (the specification, Clock tree).
 * The `rtl` check pairs registers of `u_bank_xbar`, `u_line_sort` and one waiter wrongly because their netlist names differ from the RTL's; equiv and gatesim pass.

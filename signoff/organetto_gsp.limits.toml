@@ -83,3 +83,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_group_cycles"
 max = 8.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 58974.0

@@ -37,6 +37,13 @@ export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# Unpacked register arrays are mapped to flops as soon as the RTL is read. Left to the synth
+# script, memory_share merges the per-lane writes of an array into wider words (set_bank[1][0]
+# became set_bank[0][3]), and a case read through a registered index became a ROM whose
+# register moved to its output (record_field). Either way the flops lost their RTL names and
+# sign-off's rtl check paired them wrongly.
+export SYNTH_CANONICALIZE_TCL = $(GSP_FLOW)/synth_canonicalize.tcl
+
 # FLOORPLAN
 export DIE_AREA := 0 0 $(call gsp_setting,die_width) $(call gsp_setting,die_height)
 export CORE_AREA := $(call gsp_setting,core_x0) $(call gsp_setting,core_y0) $(call gsp_setting,core_x1) $(call gsp_setting,core_y1)

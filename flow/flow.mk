@@ -27,7 +27,7 @@ FLOW_MALLOC_CHECK = @test -f $(FLOW_MALLOC) || { echo "$(FLOW_MALLOC) is missing
 ORFS_ROUTE = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && LD_PRELOAD=$(FLOW_MALLOC) $(ORFS_MAKE)
 
 FLOW_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
-FLOW_SYNTH_INPUTS := design.json $(FLOW_RTL) constraints/func.sdc
+FLOW_SYNTH_INPUTS := design.json $(FLOW_RTL) constraints/func.sdc flow/synth_canonicalize.tcl
 FLOW_FLOORPLAN_INPUTS := constraints/func.sdc flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
   flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc
 FLOW_PLACE_INPUTS := constraints/func.sdc flow/settings.tcl flow/setup.tcl flow/pins.tcl \

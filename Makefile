@@ -8,6 +8,7 @@ all: finish
 -include tests/tests.mk
 -include tests/scan.mk
 -include scripts/checks.mk
+-include scripts/views.mk
 
 SIGNOFF_CONFIG := signoff/organetto_gsp.toml
 PLACED_DB = $(FLOW_RESULTS)/3_place.odb

@@ -51,7 +51,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route eco finish views place-picture layout-picture route-picture bump-map bump-map-check flow-clean FORCE
+.PHONY: synth floorplan place cts route eco finish place-picture layout-picture route-picture bump-map bump-map-check flow-clean FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -133,21 +133,6 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/finish.hash
 	$(FLOW_MALLOC_CHECK)
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_finish
 	$(ORFS_ROUTE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish do-gds
-
-# HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own, because with both corners
-# loaded the fast model gets the slow clock-to-output.
-FLOW_VIEWS := $(CURDIR)/build/views
-
-views: $(FLOW_RESULTS)/6_final.gds
-	rm -rf $(FLOW_VIEWS)
-	mkdir -p $(FLOW_VIEWS)
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS=slow do-generate_abstract
-	cp $(FLOW_RESULTS)/organetto_gsp_slow.lib $(FLOW_VIEWS)/
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS=fast do-generate_abstract
-	cp $(FLOW_RESULTS)/organetto_gsp_fast.lib $(FLOW_RESULTS)/organetto_gsp.lef $(FLOW_VIEWS)/
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/
-	cp constraints/func.sdc constraints/shift.sdc flow/bump_map.toml $(FLOW_VIEWS)/
 
 # PICTURE
 FLOW_PICTURE := runs/placement.png

@@ -127,3 +127,25 @@ One row per run that decided something. Slack is in ps, the worst over the slow 
      - 9,787 router violations; 11 deck rules fail in 126 of 630 windows
      - 48.8 %
      - route-r4, signoff-r4
+   * - rtlcheck-r1
+     - working tree after 2757beb, memories mapped to flops on reading
+     - synthesis, sign-off rtl check on the synthesized database
+     - 106,670 cells
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtlcheck-r1
+   * - views-r1
+     - working tree after 2757beb, the finished eco database of eco-r1
+     - hand-off views and their read-back checks, the timing model missing the ``l2_`` input budget at SS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-r1

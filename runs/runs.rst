@@ -149,3 +149,14 @@ One row per run that decided something. Slack is in ps, the worst over the slow 
      -
      -
      - views-r1
+   * - workload-r1
+     - working tree after 0e75449, peak-workload bench with macro probes
+     - RTL bench ``+test=workload``, duty of every SRAM macro from 1.4 % (waiter macro 1) to 99.0 % (tags)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - workload-r1

@@ -69,7 +69,7 @@ package gsp_bench;
     logic [63:0] last_rdata [8];
     bit last_rdata_known [8];
     longint last_rdata_cycle [8];
-    int shader_mode = 0;               // 0 idle, 1 random, 2 every bank, 3 seven banks with a free bank rotating
+    int shader_mode = 0;               // 0 idle, 1 random, 2 every bank, 3 six banks, the free pair turning every two cycles
     int shader_percent = 25;
     int shader_write_percent = 40;
     logic [7:0] shader_row_low = 8'd0;
@@ -214,7 +214,7 @@ package gsp_bench;
           vif.tp_wdata[64*b +: 64] = access.data;
           own_access_due = bench_cycle + 3;
         end else if ((shader_mode == 1 && chance(shader_percent)) || shader_mode == 2 ||
-                     (shader_mode == 3 && 3'(b) != free_bank)) begin
+                     (shader_mode == 3 && 2'(b) != free_bank[1:0])) begin
           vif.tp_valid[b] = 1'b1;
           vif.tp_write[b] = chance(shader_write_percent);
           vif.tp_addr[8*b +: 8] = 8'(rand_range(shader_row_low, shader_row_high));
@@ -946,6 +946,8 @@ package gsp_bench;
       wait_quiet();
       if (groups_in_flight() != 0)
         fail("groups still in flight at the end of the run");
+      if (whole_run_duty)
+        report_duty(1'b1);
       $display("run %s: %0d groups, %0d fences, %0d L2 reads (at most %0d outstanding), %0d beats, %0d shader accesses, %0d pass-through cycles checked",
                test_name, all_groups.size(), fences_seen, l2.total_reads, l2.max_outstanding, l2.beats_taken, shader_accesses, pt_checked_cycles);
       if (error_count == 0)
@@ -953,6 +955,86 @@ package gsp_bench;
       else
         $display("BENCH FAIL");
       $finish;
+    endtask
+
+    // MACRO DUTY
+    // The share of cycles in which each SRAM macro is enabled, from the counters of the probes
+    // that tests/workload_duty.sh binds into the macro models.
+    string duty_names [14] = '{"line_low", "line_high", "tag0", "tag1", "waiter0", "waiter1", "bank0",
+                               "bank1", "bank2", "bank3", "bank4", "bank5", "bank6", "bank7"};
+    longint duty_start_cycle = 0;
+    longint duty_start_busy [$];
+    longint duty_start_reads [$];
+    longint duty_start_writes [$];
+    bit whole_run_duty = 1'b0;         // finish_bench also prints the duty over the whole run
+
+    function bit path_has(input string path, input string part);
+      for (int k = 0; k + part.len() <= path.len(); k++)
+        if (path.substr(k, k + part.len() - 1) == part)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Instance names in the RTL and in the netlist share these parts.
+    function string macro_part(input string name);
+      case (name)
+        "line_low": return "u_line_low";
+        "line_high": return "u_line_high";
+        "tag0": return "g_tag[0]";
+        "tag1": return "g_tag[1]";
+        "waiter0": return "g_waiter[0]";
+        "waiter1": return "g_waiter[1]";
+        default: return $sformatf("g_bank[%s]", name.substr(4, 4));
+      endcase
+    endfunction
+
+    task start_duty();
+      duty_start_cycle = bench_cycle;
+      duty_start_busy = macro_busy;
+      duty_start_reads = macro_reads;
+      duty_start_writes = macro_writes;
+    endtask
+
+    // Prints FIGURE lines for the span since start_duty, or plain lines for the whole run. The
+    // bench that sign-off builds has no probes, and a netlist may lack the name parts above, so
+    // such a run gets a note in place of the figures and still passes.
+    task report_duty(input bit whole_run);
+      longint cycles;
+      longint busy;
+      longint reads;
+      longint writes;
+      int found;
+      cycles = whole_run ? bench_cycle : bench_cycle - duty_start_cycle;
+      if (macro_path.size() == 0 || duty_start_busy.size() != macro_path.size()) begin
+        if (!whole_run)
+          $display("note: no SRAM macro probe in this build, so no duty is reported (tests/workload_duty.sh adds them)");
+        return;
+      end
+      foreach (duty_names[n]) begin
+        found = -1;
+        foreach (macro_path[k])
+          if (path_has(macro_path[k], macro_part(duty_names[n])))
+            found = k;
+        if (found < 0) begin
+          $display("note: no SRAM macro probe matches %s, so its duty is not reported", duty_names[n]);
+          continue;
+        end
+        busy = macro_busy[found];
+        reads = macro_reads[found];
+        writes = macro_writes[found];
+        if (!whole_run) begin
+          busy -= duty_start_busy[found];
+          reads -= duty_start_reads[found];
+          writes -= duty_start_writes[found];
+        end
+        if (whole_run) begin
+          $display("duty %s over the whole run: %0d of %0d cycles, %0d reads, %0d writes", duty_names[n],
+                   busy, cycles, reads, writes);
+        end else begin
+          $display("duty %s: %0d of %0d cycles, %0d reads, %0d writes", duty_names[n], busy, cycles, reads, writes);
+          $display("FIGURE duty_%s %0.3f", duty_names[n], real'(busy) / real'(cycles));
+        end
+      end
     endtask
 
     // GROUP SHAPES
@@ -1211,11 +1293,27 @@ package gsp_bench;
     endtask
 
     // TEST: WORKLOAD
+    // Lane c of every group reads a line of its own column of the address space, and the columns
+    // lie 2 MB apart, so the lines of a group reach the merge table in lane order. Five lanes of
+    // a group take new lines and the other eleven reuse lines that their column read at least four
+    // groups earlier, so misses and resident hits alternate. Every new line is placed in the next
+    // set in turn, which keeps the two ways of a set from filling with pending lines.
     task test_workload();
       Group g;
       int bank_words [8][$];
-      int groups;
       int next_word [8];
+      logic [33:0] new_lines [16][$];
+      int new_groups [16][$];
+      logic [33:0] shared_line;
+      logic [33:0] first_line;
+      logic [33:0] line;
+      int column_lines;
+      int groups;
+      int window;
+      int sets_used;
+      int bank;
+      int found;
+      int counts [3];
       for (int w = 0; w < 4096; w++)
         if (tile_row(12'(w)) < 128)
           bank_words[tile_bank(12'(w))].push_back(w);
@@ -1231,26 +1329,84 @@ package gsp_bench;
       shader_write_percent = 50;
       shader_row_low = 8'd128;
       shader_row_high = 8'd255;
-      groups = 96;
+      column_lines = 32768;
+      groups = 192;
+      first_line = take_fresh_line(16 * column_lines + 32);
+      first_line = {first_line[33:5] + 29'd1, 5'd0};
+      sets_used = 0;
+      counts = '{0, 0, 0};
       tick(8);
       $display("FIGURE workload_start_ns %0.1f", $realtime);
+      start_duty();
+
+      // The first four groups have nothing to reuse, so L2 sends their beats one a cycle. After
+      // that a beat comes at most every other cycle, and the cycles between beats are the ones in
+      // which line-buffer macro 0 can be read for a resident hit.
+      l2.beat_spacing = 1;
+      fork
+        begin
+          while (l2.beats_taken < 128)
+            tick();
+          l2.beat_spacing = 2;
+        end
+      join_none
+
       for (int n = 0; n < groups; n++) begin
         g = new_group(n % 16, 2'(rand_below(4)));
-        g.base = {fresh_line, 6'd0};
-        for (int i = 0; i < 16; i++) begin
-          place_lane(g, i, take_fresh_line(1 + rand_below(40)), random_byte(g.format, 1'b1));
-          g.dest[i] = 12'(bank_words[i % 8][next_word[i % 8]]);
-          next_word[i % 8] = (next_word[i % 8] + 1) % bank_words[i % 8].size();
+        g.base = {first_line, 6'd0};
+        window = n / 12;
+        for (int c = 0; c < 16; c++) begin
+          found = -1;
+          for (int k = new_groups[c].size() - 1; k >= 0 && found < 0; k--)
+            if (new_groups[c][k] <= n - 4)
+              found = k;
+
+          // Lane 5 of every group in an even window of twelve groups reads one shared line. L2
+          // holds its read back until all twelve have added a record, so records 6 to 11 of the
+          // line go to waiter macro 1.
+          if (c == 5 && window % 2 == 0) begin
+            if (n % 12 == 0) begin
+              shared_line = first_line + 34'(c * column_lines + 32 * (groups + window));
+              shared_line = shared_line + 34'(5'(sets_used) ^ line_set(shared_line));
+              sets_used++;
+              l2.slow_plan[shared_line] = 240;
+            end
+            line = shared_line;
+            counts[2]++;
+          end else if ((5 * c + n) % 16 < 5 || found < 0) begin
+            line = first_line + 34'(c * column_lines + 32 * n);
+            line = line + 34'(5'(sets_used) ^ line_set(line));
+            sets_used++;
+            new_lines[c].push_back(line);
+            new_groups[c].push_back(n);
+            counts[0]++;
+          end else begin
+            line = new_lines[c][found];
+            counts[1]++;
+          end
+          place_lane(g, c, line, random_byte(g.format, 1'b1));
+
+          // destinations turn round the banks from group to group
+          bank = (c + n) % 8;
+          g.dest[c] = 12'(bank_words[bank][next_word[bank]]);
+          next_word[bank] = (next_word[bank] + 1) % bank_words[bank].size();
         end
         issue(g);
+        if (g.lines.size() != 16)
+          fail($sformatf("workload group %0d touches %0d lines, not one per lane", n, g.lines.size()));
       end
       while (groups_in_flight() > 0)
         tick();
       $display("FIGURE workload_end_ns %0.1f", $realtime);
+      $display("workload: %0d lanes on new lines, %0d on lines of earlier groups, %0d on shared lines",
+               counts[0], counts[1], counts[2]);
+      report_duty(1'b0);
       shader_mode = 0;
       pt_mode = 1;
+      l2.beat_spacing = 1;
       wait_quiet();
       dump_tile();
+      whole_run_duty = 1'b1;
     endtask
 
     // TEST: CORE RESET

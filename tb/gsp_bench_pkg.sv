@@ -43,6 +43,22 @@ package gsp_bench_pkg;
     $error("cycle %0d: %s", bench_cycle, message);
   endfunction
 
+  // SRAM MACRO ACCESSES
+  // Filled only in a build with the probes of tests/workload_probes.sv. Each probe adds its macro
+  // at time 0 and counts the cycles in which the macro is enabled on any port.
+  string macro_path [$];
+  longint macro_busy [$];
+  longint macro_reads [$];
+  longint macro_writes [$];
+
+  function automatic int add_macro(input string path);
+    macro_path.push_back(path);
+    macro_busy.push_back(0);
+    macro_reads.push_back(0);
+    macro_writes.push_back(0);
+    return macro_path.size() - 1;
+  endfunction
+
   // RANDOM NUMBERS
   // A private xorshift generator keeps every run repeatable on any simulator.
   longint unsigned prng_state = 64'h2545F4914F6CDD1D;

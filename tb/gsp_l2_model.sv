@@ -24,6 +24,7 @@ package gsp_l2_model;
     bit arready_block = 1'b0;
     int arready_percent = 100;
     int beat_percent = 100;           // chance of presenting a ready beat in a cycle
+    int beat_spacing = 1;             // cycles from one beat taken to the next one presented
     int generation = 0;
     logic [3:0] expect_cache = 4'h3;
     logic [2:0] expect_prot = 3'h0;
@@ -34,6 +35,7 @@ package gsp_l2_model;
     // CONTENTS AND PLANNED ERRORS
     logic [511:0] override_data [logic [33:0]];
     int error_plan [logic [33:0]];     // bit 0 first beat, bit 1 second beat, used by the next read of the line
+    int slow_plan [logic [33:0]];      // latency of the next read of the line, in place of the range above
 
     // RECORDS
     int read_count [logic [33:0]];
@@ -45,6 +47,7 @@ package gsp_l2_model;
     int error_lines = 0;
     int strays_taken = 0;
     int beats_taken = 0;
+    longint last_beat_cycle = -1000;
 
     Read reads[$];
     Read strays[$];
@@ -121,6 +124,7 @@ package gsp_l2_model;
       if (vif.l2_rvalid && vif.l2_rready && shown != null) begin
         note($sformatf("l2 beat id %0d %s%s resp %0d", vif.l2_rid, shown.stray ? "stray " : "", vif.l2_rlast ? "last" : "first", vif.l2_rresp));
         beats_taken++;
+        last_beat_cycle = cycle;
         if (shown.stray) begin
           strays_taken++;
           void'(strays.pop_front());
@@ -167,6 +171,10 @@ package gsp_l2_model;
       read.line = line;
       read.data = line_data(line, generation);
       read.ready_cycle = cycle + 1 + longint'(rand_range(latency_min, latency_max));
+      if (slow_plan.exists(line)) begin
+        read.ready_cycle = cycle + 1 + longint'(slow_plan[line]);
+        slow_plan.delete(line);
+      end
       read.beat = 0;
       read.stray = 1'b0;
       read.error = 0;
@@ -234,6 +242,8 @@ package gsp_l2_model;
         return chosen;
       end
       if (hold || hold_cycles > 0 || !chance(beat_percent))
+        return null;
+      if (cycle - last_beat_cycle < beat_spacing)
         return null;
       foreach (reads[i])
         if (reads[i].ready_cycle <= cycle)

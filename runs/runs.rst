@@ -160,3 +160,14 @@ One row per run that decided something. Slack is in ps, the worst over the slow 
      -
      -
      - workload-r1
+   * - rtlcheck-r2
+     - 4d7b7aa and the 33 constant registers listed in ``[[retimed]]``
+     - sign-off rtl check on the synthesized database, every item passing
+     - 106,670 cells
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtlcheck-r2

@@ -105,9 +105,52 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the flow after placement, and the RTL ties scan_out low"
 
+# CONSTANT REGISTERS
+[[retimed]]
+registers = [
+  "u_line_sort.g_layer[1].lane_out[18]",
+  "u_line_sort.g_layer[1].lane_out[22]",
+  "u_line_sort.g_layer[1].lane_out[26]",
+  "u_line_sort.g_layer[1].lane_out[30]",
+  "u_line_sort.g_layer[1].lane_out[50]",
+  "u_line_sort.g_layer[1].lane_out[54]",
+  "u_line_sort.g_layer[1].lane_out[58]",
+  "u_line_sort.g_layer[1].lane_out[62]",
+  "u_merge_table.g_waiter[0].u_waiter.wr_data[20]",
+  "u_line_sort.g_layer[1].lane_out[35]",
+  "u_line_sort.g_layer[1].lane_out[39]",
+  "u_line_sort.g_layer[1].lane_out[43]",
+  "u_line_sort.g_layer[1].lane_out[47]",
+  "u_line_sort.g_layer[1].lane_out[51]",
+  "u_line_sort.g_layer[1].lane_out[55]",
+  "u_line_sort.g_layer[1].lane_out[59]",
+  "u_line_sort.g_layer[1].lane_out[63]",
+  "u_line_sort.g_layer[3].lane_out[35]",
+  "u_line_sort.g_layer[3].lane_out[39]",
+  "u_line_sort.g_layer[3].lane_out[43]",
+  "u_line_sort.g_layer[3].lane_out[47]",
+  "u_line_sort.g_layer[3].lane_out[51]",
+  "u_line_sort.g_layer[3].lane_out[55]",
+  "u_line_sort.g_layer[3].lane_out[59]",
+  "u_line_sort.g_layer[3].lane_out[63]",
+  "u_line_sort.g_layer[5].lane_out[35]",
+  "u_line_sort.g_layer[5].lane_out[39]",
+  "u_line_sort.g_layer[5].lane_out[43]",
+  "u_line_sort.g_layer[5].lane_out[47]",
+  "u_line_sort.g_layer[5].lane_out[51]",
+  "u_line_sort.g_layer[5].lane_out[55]",
+  "u_line_sort.g_layer[5].lane_out[59]",
+  "u_line_sort.g_layer[5].lane_out[63]",
+]
+reason = "flops with no reset that load 1 whenever they load (bit 3 of the lane number in sort positions 8 to 15 of layers 1, 3 and 5, bit 2 of positions 4 to 7 and 12 to 15 of layer 1, and the valid bit of a waiter record); synthesis ties each to 1"
+
 # POWER
 [power]
 workload = "test=workload"
+# Power is averaged over the peak part of the run, between the marks that the bench prints,
+# and not over reset, the tile memory's first writes and the drain.
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # Every SRAM is charged at least 4 mW in the peak run. Liberty gives 2.15 mW for each clock
 # pin that toggles every cycle and 0.13 mW of leakage, so a 1RW macro needs 1.72 mW more.

@@ -112,6 +112,112 @@ dict for {name terminals} $srams {
 }
 detailed_placement
 
+# SCAN CHAIN ORDER
+# Chain neighbours on different branches of the tree left most of the hold repair: a flop that
+# clocks late captures from one that clocks early. Each chain keeps its flops but is ordered
+# again by clock arrival at the slow corner, latest first in bands of 10 ps and in stitched
+# order inside a band, so that a shift path's capture clock is never more than a band late.
+set band_width 10.0
+set arrivals [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+  if {$arrival ne "" && $iterm ne "NULL" && $iterm ne ""} {
+    dict set arrivals [[$iterm getInst] getName] $arrival
+  }
+}
+
+set chain_file $::env(RESULTS_DIR)/scan_chains.tsv
+set stream [open $chain_file]
+set chains [dict create]
+foreach line [split [read $stream] \n] {
+  if {$line eq "" || [string match #* $line]} {
+    continue
+  }
+  lassign [split $line \t] chain position name
+  dict lappend chains $chain $name
+}
+close $stream
+
+set listing [open $chain_file w]
+puts $listing "# chain\tposition\tinstance"
+set moved 0
+dict for {chain names} $chains {
+  set flops {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $arrivals $name]} {
+      utl::error FLW 956 "Scan flop $name of chain $chain is missing or has no clock arrival"
+    }
+    lappend flops [list $inst [expr {-int(floor([dict get $arrivals $name] / $band_width))}] [llength $flops]]
+  }
+  set ordered [lsort -integer -index 1 [lsort -integer -index 2 $flops]]
+
+  set first [[lindex $flops 0 0] findITerm SI]
+  set previous [$first getNet]
+  set output ""
+  set pending [list [[[lindex $flops end 0] findITerm QN] getNet]]
+  while {$output eq "" && [llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[string match scan_out*_buffer [$inst getName]]} {
+        set output $iterm
+      } elseif {[[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {$output eq ""} {
+    utl::error FLW 957 "Chain $chain does not end in its scan_out buffer"
+  }
+  foreach flop $flops {
+    [[lindex $flop 0] findITerm SI] disconnect
+  }
+  $output disconnect
+
+  set position 0
+  foreach flop $ordered {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {[lindex $flop 2] != $position} {
+      incr moved
+    }
+    puts $listing "$chain\t$position\t[$inst getName]"
+    incr position
+  }
+  $output connect $previous
+}
+close $listing
+utl::info FLW 958 "Ordered the scan chains by clock arrival, $moved flops moved"
+
+# Shift-path buffers left with no load
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+}
+utl::info FLW 959 "Removed $removed buffers with no load"
+
 # PORT BUDGETS
 # The SDC is read again with the tree complete, so that the port delays count from the mean
 # clock arrival at the registers.

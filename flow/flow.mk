@@ -3,7 +3,7 @@
 # of its inputs changes: each stage depends on a hash file that is rewritten only when the
 # hash of those inputs differs from the last one.
 
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/organetto_gsp/base
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/organetto_gsp/base

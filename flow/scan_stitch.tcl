@@ -80,6 +80,33 @@ proc ::gsp::scan_out_buffer {block port} {
   utl::error FLW 945 "$port has no driver"
 }
 
+# Input port driver
+# A scan input that fed no cell when the ports were buffered has no port buffer yet, and one is
+# added here next to its pin.
+proc ::gsp::scan_in_net {block port} {
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        set output [odb::dbNet_create $block [$inst getName]_out]
+        [$inst findITerm Y] connect $output
+      }
+      return $output
+    }
+  }
+  set name [string map {[ _ ] {}} $port]_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 # Stitching
 set listing [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $listing "# chain\tposition\tinstance"
@@ -88,7 +115,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$scan_in eq "NULL"} {
     utl::error FLW 946 "No port scan_in\[$chain\]"
   }
-  set previous [$scan_in getNet]
+  set previous [::gsp::scan_in_net $block scan_in\[$chain\]]
   set position 0
   foreach flop [lindex $ordered $chain] {
     set inst [lindex $flop 0]

@@ -210,7 +210,9 @@ namespace eval ::gsp {
   add_pins right {pt_out_*} $centre_y0 $centre_y1
 
   # PLACEMENT
-  variable place_density 0.55
+  # The cells fill about 36 % of the rows. At a target density of 0.55 the placer packed
+  # them into the centre and left the north corners nearly empty, so the target is lower.
+  variable place_density 0.45
 
   # Each pass-through stage, its registers and its clock gate, is held in a region this deep
   # at its own edge, level with the centre macros, so that the full cycle between the stages

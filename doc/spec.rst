@@ -534,9 +534,54 @@ The bench reports ``FIGURE group_cycles X`` as the cycles per four-line group ov
 Peak workload
 ~~~~~~~~~~~~~
 
-The peak-workload run gives the activity for power and IR. Every lane scatters to its own line at one beat a cycle, and the pass-through toggles in every cycle. The shader accesses seven banks in every cycle, the free bank moves on every two cycles, and the fill destinations are spread evenly so that each fill's read-modify-write finds its bank free. The bench cannot see fill accesses at the pins, so it does not check that every bank is active in every cycle. The shader side is checked, and the fill side is measured by each macro's duty in the power run.
+The peak-workload run (``+test=workload``) gives the activity for power and IR. Within every group each lane reads its own line, and the pass-through toggles in every cycle. The rest of the run is shaped so that the line buffers and the tile banks are used in as many cycles as the fill allows:
 
-Line-buffer macro 0 is busy in every cycle of this run. Macro 1 is written only by last beats and is busy in half the cycles, since an all-miss run has no resident reads to fill the other half. Each macro's duty in the run is recorded, and every SRAM is charged at least the 4 mW of a macro accessed in every cycle (see Power).
+* Five lanes of each group read new lines. The other eleven read lines that the same lane read at least four groups earlier, which are resident by then, so misses and resident hits alternate at the merge table.
+* Each new line is placed in the next set in turn, so the two ways of a set are seldom both pending.
+* After the first 128 beats, L2 returns a beat at most every other cycle, and the fill reads resident lines in the cycles between.
+* The shader accesses six banks in every cycle. The two free banks (``b`` and ``b`` + 4) change every two cycles, and the fill destinations move on by one bank from group to group.
+* In every other window of twelve groups, lane 5 of each group reads one shared line, whose read L2 holds back for 240 cycles. The line collects up to twelve records, and records 6 to 11 go to waiter macro 1.
+
+The bench checks every fence, every shader read and, at the end, every tile word. It cannot see fill accesses at the pins, so a probe bound into each macro model counts the cycles in which that macro is enabled. The models stand in for the macros in RTL and netlist runs alike, so the probes count the same way in both. The bench prints each macro's share of the cycles between ``workload_start_ns`` and ``workload_end_ns`` as ``FIGURE duty_<macro>`` (``line_low``, ``line_high``, ``tag0``, ``tag1``, ``waiter0``, ``waiter1``, ``bank0`` to ``bank7``), and the share over the whole run as plain lines. A build in which no probe matches a macro prints a note in place of its figure.
+
+Not every macro can be busy in every cycle. Let ``b`` be the share of cycles that carry a beat and ``h`` the share in which the fill reads a line again for a resident hit:
+
+* Line-buffer macro 0 is written by a first beat and read by a last beat. A resident hit can read it only in a cycle without a beat, so its duty is ``b + h``, which can reach 1.
+* The fill prepares one job from its queues at a time. It reads the macros in one cycle and loads the job register in the next, so ``h`` is at most 1/2.
+* Macro 1 is written by last beats and read once for each resident hit, so its duty is ``b/2 + h``. With ``b`` at most ``1 - h`` this is at most ``(1 + h) / 2``, which is 3/4 at ``b = h = 1/2``. At one beat in every cycle, a hit gets a beat-free cycle only when ``l2_rready`` is held low after it has waited two cycles, which gives one hit in five cycles and a duty of 0.6. This is why the run spaces the beats.
+* At ``b = h = 1/2`` the fill lands 1/4 + 1/2 = 3/4 of a lane a cycle, which is 16/3 new lines in a group of 16 lanes. The run takes five, which keeps the L2 queue short.
+* Every lane is a single word, so it lands by read-modify-write in two bank cycles, and 3/4 of a lane a cycle needs 1.5 bank cycles. With six shader banks the banks are therefore busy in at most (6 + 1.5) / 8 = 94 % of cycles. With seven, fills get one bank cycle a cycle, which caps the fill at 1/2 lane a cycle and macro 1 at a duty of 1/2.
+* The tag macros are read whenever a line waits in M1, which is nearly always, because the merge table waits for room in the resident hit queue. They are written once per miss.
+* Waiter macro 1 holds records 6 to 11 only, so it is used only on lines that more than six groups wait for. Each such group keeps its ID until the line fills, and the line's later records are served from the job register with no line-buffer access. Each shared line therefore costs line-buffer cycles, and the run has one in every 24 groups.
+
+The run on the RTL gave these duties between the two ``FIGURE`` marks (4,448 cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - duty
+     - bound from the rules above
+   * - line buffer, macro 0 (``line_low``)
+     - 90.8 %
+     - 100 %
+   * - line buffer, macro 1 (``line_high``)
+     - 67.4 %
+     - 75 %
+   * - tag, ways 0 and 1
+     - 99.0 %
+     - 100 %
+   * - waiter, macro 0
+     - 44.8 %
+     -
+   * - waiter, macro 1
+     - 1.4 %
+     -
+   * - tile banks 0 to 7, each
+     - 92.3 %
+     - 94 %
+
+The shortfall against the bounds comes from the first 128 beats, before any line is resident, from the shared lines, and from the drain at the end. Every SRAM is charged at least the 4 mW of a macro accessed in every cycle (Macro power).
 
 Tile memory map
 ---------------
@@ -579,6 +624,7 @@ The tree builder of the flow builds the tree from ``core_clk`` with LVT ``BUFx12
 
 * The builder delays the ``lite_clk`` gate as if its branch were as deep as those of the other gates. In the first tree that put the configuration registers 380 ps behind the core registers, so the chain of delay buffers in front of the gate is removed.
 * The SRAM clock pins are taken off ``core_clk`` before the tree is built, because the builder would put the SRAMs on a tree of their own. Each SRAM then gets its own ``BUFx8`` at its clock pins, fed from the ungated tree net whose arrival puts the SRAM about 60 ps ahead of the mean register arrival at SS. The SRAM inputs need 50 ps of hold, and the early clock gives most of it without hold buffers in the channels. The read paths out of the SRAMs gain the same time.
+* Each scan chain keeps its flops but is ordered again by clock arrival at SS, latest first in bands of 10 ps and in stitched order inside a band (see Scan and clock gating).
 * The SDC is read again with the tree built, so that the port budgets count from the mean register arrival, and timing is repaired at SS and FF together with 10 ps of setup and hold margin.
 
 With both corners loaded in one session, OpenSTA gives ``lite_clk`` one corner's latency up to its gate at the other corner too. At SS the flow then saw ``lite_clk`` launch 170 ps early, and hold misses of up to 195 ps from ``lite_clk`` registers that SS alone does not have. The flow's own SDC leaves hold from and to ``lite_clk`` out of repair, and sign-off, which times one corner at a time, checks it. A single-corner analysis of the first tree found no hold miss into ``lite_clk``, and 11 real misses out of it at SS (worst -75 ps) and 18 at FF (worst -53 ps). The ECO stage leaves them out as well, so they are open.
@@ -622,7 +668,9 @@ Scan and clock gating
 
 The block has full scan with 16 chains (``scan_in[i]`` to ``scan_out[i]``). The floorplan stage swaps each of the 21,722 flops outside the reset synchronisers for the ``SDFH`` scan flop of the same drive, with SE on ``scan_en``. Global placement then stitches the chains by location. The die is cut into eight columns of equal flop count from west to east, and each column at its median height into a south and a north chain, so every chain holds 1,357 or 1,358 flops. Inside its region a chain runs in 2.16 um bands from north to south, alternating direction from band to band. A load of 1,358 flops takes 13.6 us at the 100 MHz shift clock.
 
-The ASAP7 scan flop has only a QN output, so each flop inverts and the scan shift simulation checks each chain with the parity of its length. ``scan_out`` is tied low in the RTL, and the stitching moves the input of each port's buffer onto its chain's last QN, or puts a buffer named ``scan_out_i_buffer`` in place of the tie cell. A name with brackets, as the first stitching gave, is not found again by OpenSTA when it reads a SPEF. Each chain's first SI joins its ``scan_in`` net, which the flow buffers only where the port already had a load; three ports have no buffer yet. The eight flops of the two reset synchronisers keep their plain cells and stay off the chains, so no chain starts or ends on a synchroniser stage. The SRAM macros are not on the chains.
+The ASAP7 scan flop has only a QN output, so each flop inverts and the scan shift simulation checks each chain with the parity of its length. ``scan_out`` is tied low in the RTL, and the stitching moves the input of each port's buffer onto its chain's last QN, or puts a buffer named ``scan_out_i_buffer`` in place of the tie cell. A name with brackets, as the first stitching gave, is not found again by OpenSTA when it reads a SPEF. Each chain's first SI is fed by a port buffer next to its ``scan_in`` pin. The flow buffers ports before the chains exist, so the stitching adds the buffer where the port had none.
+
+Chains stitched by location put neighbours on different branches of the clock tree, and a flop behind a clock gate arrives up to 150 ps after an ungated neighbour. Most of the hold repair of the first trees was on such shift paths. Once the tree is built, each chain is therefore ordered again by clock arrival at SS, latest first, in bands of 10 ps, keeping the stitched order inside a band. A shift path then never captures more than one band after it launches. The ordering has not yet cut the hold repair: the tree of cts-r6 still took 15,397 hold buffers, 7,155 of them last in front of a scan input, against 15,750 without it. The eight flops of the two reset synchronisers keep their plain cells and stay off the chains, so no chain starts or ends on a synchroniser stage. The SRAM macros are not on the chains.
 
 Clock gates are used throughout for wide data registers that load on an enable. Every gate is a ``gsp_clock_gate`` with ``scan_en`` on its test enable, so shift clocks every flop.
 
@@ -761,7 +809,7 @@ The south edge is the fullest at 63 %. The four banks of each side take 66.9 um,
 Pass-through band and layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 273 pass-through wires run east-west on M6, and on M4 where no macro lies below, in a band beside the centre macros. On M6 at a 0.064 um pitch they take 17.5 um of tracks. The M6 straps of the grid, pairs of 0.288 um straps at a 5.4 um pitch, take about one track in seven, so the band is 20.4 um high. On M4 the same wires take 13.1 um.
+The 273 pass-through wires run east-west on M6, and on M4 where no macro lies below, in a band beside the centre macros. On M6 at a 0.064 um pitch they take 17.5 um of tracks. The M6 straps of the grid, pairs of 0.288 um straps at a 4.32 um pitch, take about one track in six, so the band is 20.4 um high. On M4 the same wires take 13.1 um.
 
 .. list-table::
    :header-rows: 1
@@ -789,19 +837,138 @@ The 273 pass-through wires run east-west on M6, and on M4 where no macro lies be
      - north-south lane select (512 wires, 32.8 um of tracks), straps
    * - M8, M9
      - horizontal, vertical
-     - power only, wide straps under the bumps
+     - power only, an M8 mesh and M9 straps under the bump columns
 
 Power
 -----
 
-The grid has M1 and M2 followpin rails, M5, M6 and M7 straps over cells and macros, and wide M8 and M9 straps under the bumps. Macro supplies are the macros' M4 stripes, reached by V4 from the M5 straps.
+The grid is built from an IR budget, because the first grid (M5 straps at 2.16 um, M8 only under the bump rows) missed the limit by 60 % at the register-file macros while its 80,000 M2 to M5 via stacks blocked the signal layers. The current is drawn mostly by the 14 macros (57.7 mW of the 79.4 mW at peak), and the two tag register files draw 4.43 mW each in 6.08 x 16.8 um. The grid therefore spreads current sideways on the top layers and brings it down densely only over the macros.
 
-VDD and VSS bumps form a checkerboard at a 50 um pitch over the whole block. A script writes the bump map in block coordinates, with sites at (25 + 50i, 25 + 50j) um and VDD where ``i + j`` is even. At 291.6 x 145.8 um that gives 6 x 3 sites, 9 VDD and 9 VSS. Sign-off takes the bumps as source points on the M9 straps under each pad.
+Grid
+~~~~
+
+Offsets count from the core edge (macro grid: from the macro edge) to the centre of the first strap. Each strap is a VDD and VSS pair at the given spacing, VDD first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - offset (um)
+     - extent
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 
+     - 0.54
+     - 0
+     - followpin rails on every row
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 10.8
+     - 1.5
+     - core, outside the macro halos
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 1.08
+     - 0.3
+     - over every macro and its halo
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 4.32
+     - 1.5
+     - whole core
+   * - M7
+     - vertical
+     - 0.544
+     - 0.544
+     - 5.4
+     - 2.0
+     - whole core
+   * - M8
+     - horizontal
+     - 1.6
+     - 3.8
+     - 10.8
+     - 3.0
+     - to the die edge
+   * - M9
+     - vertical
+     - 1.6
+     - 2.4
+     - 50 (two pairs)
+     - under each bump column
+     - to the die edge, block pins
+
+Under each bump column lie two M9 pairs, at -6, -2, +2 and +6 um from the column centre, so every bump lands on straps of its own net inside its 16 um pad.
+
+Vias are placed at every crossing of straps of one net:
+
+* M1 to M2 on the rails, and M2 to M5 stacks where an M5 strap crosses a rail. At 10.8 um there are five times fewer stacks than in the first grid.
+* M4 to M5 over the macros, where the straps cross the macros' M4 supply stripes, and M5 to M6.
+* M6 to M7 with a cut pitch of 0.078 um and M8 to M9 with 0.114 um, because the default arrays break the kit's cut spacing. M7 to M8 uses the default array.
+
+Bumps
+~~~~~
+
+VDD and VSS bumps alternate in a checkerboard at a 50 um pitch, as many as fit with their 16 um pads inside the die, centred on it. At 341.28 x 172.80 um that is 7 columns by 4 rows from (20.64, 11.40) um, 14 VDD and 14 VSS bumps, with VDD where the row and column numbers add up to an even number. ``scripts/bump_map.py`` writes the map in block coordinates (``flow/bump_map.toml``), and sign-off feeds each net at the map's source points on the M9 straps under its own bumps.
 
 IR limit
 ~~~~~~~~
 
-The requirement is a static drop of at most 3 % of the supply per rail at 1.25 times the peak-workload power. Sign-off measures the drop at the workload's own power, and static drop scales with current, so the limit at that power is 3 % / 1.25 = 2.4 %. At 0.63 V that is 15.1 mV per rail. This is the block's share only. The drop of the chip and package above the bumps adds to it and is budgeted at chip level.
+The requirement is a static drop of at most 3 % of the supply per rail at 1.25 times the peak-workload power. Sign-off measures the drop at the workload's own power, and static drop scales with current, so the limit at that power is 3 % / 1.25 = 2.4 %. At 0.7 V that is 16.8 mV per rail. This is the block's share only. The drop of the chip and package above the bumps adds to it and is budgeted at chip level.
+
+Layer budget
+~~~~~~~~~~~~
+
+The budget splits the drop at the worst point, the VSS pin of tag macro 0, by layer. Each layer's share is the drop that goes when it and every layer above it are made ideal in turn, from the bumps down, so the shares add up to the total. The figures are those of the quick estimate (``flow/ir_estimate.tcl``) on the placed database of place-r6 at 79.4 mW, with the macros at their peak power and the cells sharing the rest by area. The same estimate on the first routed design gave 3.80 % against sign-off's 3.88 %.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - budget (mV)
+     - VDD (mV)
+     - VSS (mV)
+   * - bump points, M8, M9
+     - 10.0
+     - 8.0
+     - 9.5
+   * - M7
+     - 1.5
+     - 0.7
+     - 0.9
+   * - M6
+     - 2.0
+     - 1.9
+     - 1.5
+   * - M5
+     - 1.0
+     - 0.8
+     - 0.7
+   * - M2 to M5 stacks, M3, M4 and the macro pins
+     - 1.3
+     - 1.1
+     - 1.1
+   * - M1 and M2 rails
+     - 1.0
+     - 1.1
+     - 1.0
+   * - total
+     - 16.8
+     - 13.5 (1.93 %)
+     - 14.7 (2.10 %)
+
+Most of the drop lies between the bumps and the top of the grid, because a point midway between bumps is 25 to 35 um from the nearest one of its net. Away from the four register files no point drops more than 9.6 mV. In the estimate on the first routed design, a uniform M8 mesh took the worst point from 3.80 % to 2.68 %, the sparser M5 in the core cost 0.09 points of that, denser M5 over the macros brought it to 2.45 % and M7 at 5.4 um to 1.90 %. A finer M8 mesh or a denser bump pitch is the next step if the workload's power grows.
 
 Macro power
 ~~~~~~~~~~~
@@ -843,15 +1010,17 @@ The macros then draw at least 40 + 4 x 4.43 = 57.7 mW in the peak run. The SRAM 
 Routing and ECO
 ---------------
 
-Signals route on M1 to M7, and M8 and M9 carry only the power straps. Global routing keeps the platform's 25 % layer adjustment. The flow's repair at global route is skipped: at this size it repaired about 700 ps of hold TNS a minute and had not finished after 26 minutes.
+Signals route on M2 to M7, and M8 and M9 carry only the grid. Global routing keeps the platform's 25 % layer adjustment. With global-route parasitics the flow then repairs slew, capacitance and long wires, setup and hold, with the margins of the clock tree stage, so that detailed routing starts from a netlist that meets timing. The first routes skipped this repair and ended 304 ps short of setup at SS on long unbuffered wires.
 
-At this size each of the detailed router's first iterations takes about an hour, and the first two reroute every net. Detailed routing therefore stops after its second iteration (indices 0 and 1), clean or not, so that every route ends in a database that sign-off can read, and its DRC report counts what is left. A clean route needs fewer violations after the first iteration, not more iterations; the causes are in the run records.
+The detailed router runs until it is clean or has made 16 iterations (indices 0 to 15). Its first three iterations reroute most nets and take most of its time, and the later ones work only on tiles with violations. Run again on a routed database, the router keeps the wires in place and starts its iteration count again, so a route that is not clean can be finished in a later session from its database. On a small design the first three iterations of such a call only check, and the repair starts at the fourth. Each antenna round is such a call, and two are allowed.
 
-The detailed router needs about 45 GB at this size. With the C library's allocator and no swap, the kernel stopped it at the start of its second iteration. It now runs under jemalloc, which gives freed memory back between batches, and its resident size fell as low as 8 GB between peaks, but its peak stayed at 45 GB, and the route finished with swap beside the machine's 47 GB.
+The router runs under jemalloc, which gives freed memory back between batches. With the first grid and placement its peak was 45 GB, at the machine's limit; its peak with this grid is given in the run records.
 
-The ECO stage repairs hold on the routed database:
+The ECO stage repairs what is left on the routed database:
 
 * A session of its own extracts the routed database with the platform's OpenRCX rules and writes the SPEF. Extraction rewrites the wires' encoding, and a detailed route in the same session then loses the connections of nets it was not asked to touch, which a trial on a small design showed.
-* The second session reads that SPEF for both corners and repairs hold at SS and FF together with the flow's margins. Hold from and to ``lite_clk`` stays out of it, as at the clock tree stage.
-* Detailed placement legalizes the new cells. Each cell that is new, resized or moved has the wires of its signal nets removed, and incremental global routing and the detailed router route those nets again. The other wires stay.
+* The second session reads that SPEF for both corners and repairs design rules, setup and hold at SS and FF together with the flow's margins. Hold from and to ``lite_clk`` stays out of it, as at the clock tree stage.
+* In ``shift`` the core reset pin is timed against ``core_clk`` with no input delay, and its removal check at the first synchroniser stage missed by 10 ps. The flow times only ``func``, where hold from the reset pins is cut, so the stage puts two ``BUFx2`` in front of the asynchronous inputs of ``u_core_reset``.
+* New, resized and moved cells are placed, every net on them loses its wires, and the router routes those nets again among the wires that stay.
+
 * Fill cells are put back, and the result is the database that finishing reads.

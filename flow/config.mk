@@ -85,17 +85,17 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
-# Repair at global route closed setup in about 15 minutes but still had 26 ns of hold TNS
-# after 26 more, so the routed database keeps the clock tree stage's repair and the misses that
-# remain are left for an ECO on the routed database.
+# Design rules, setup and hold are repaired again with global-route parasitics, so that long
+# wires are buffered before detailed routing and the ECO on the routed database stays small.
+# The hook replaces the flow's own repair, whose hold repair does not stop by itself.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(GSP_FLOW)/grt_repair.tcl
+export GSP_GRT_HOLD_BUFFER_PERCENT = 0.5
 
-# At this size each of the router's first iterations takes about an hour on twelve threads,
-# and the first two reroute every net. The router stops after its second iteration (indices 0
-# and 1), clean or not, so that the route ends in a database that sign-off can read; what is
-# left is counted in its DRC report. Each antenna round reroutes the whole block, so two are
-# allowed.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The router runs until it is clean or has made 16 iterations. Its first three reroute most
+# nets and take most of its time; the later ones work only on tiles with violations. Each
+# antenna round routes again from the wires in place, so two are allowed.
+export DETAILED_ROUTE_END_ITERATION = 15
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # FINISHING

@@ -1,8 +1,8 @@
 # ECO ON THE ROUTED DATABASE
-# Hold repair after detailed routing, with extracted parasitics. The clock tree stage repairs
-# hold with placement parasitics and leaves what it cannot reach; this stage times the routed
-# wires, inserts hold buffers, places only the new and resized cells, and reroutes only the
-# nets whose pins changed. It reads the routed and filled 5_3_fillcell.odb with the parasitics
+# Repair after detailed routing, with extracted parasitics. Global routing repairs with
+# estimated parasitics and leaves what it cannot see; this stage times the routed wires,
+# repairs design rules, setup and hold, places only the new and resized cells, and reroutes
+# only the nets whose pins changed. It reads the routed and filled 5_3_fillcell.odb with the parasitics
 # that flow/eco_extract.tcl wrote, and writes 5_4_eco.odb, which flow/flow.mk copies to
 # 5_route.odb for the finishing stage.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -48,6 +48,56 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+
+# Reset removal in shift
+# In shift the core reset pin is timed against core_clk with no input delay, and removal at the
+# first synchroniser stage missed by 10 ps at SS (eco-r1). The SDC cuts hold from the reset pins
+# in func, which is the only mode the flow times, so repair never sees it. Two buffers delay
+# the pin at the asynchronous inputs of u_core_reset.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set targets [dict create]
+set pending [list [[$block findBTerm core_rst_n] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match u_core_reset.* [$inst getName]] && $pin in {SETN RESETN}} {
+      dict lappend targets [$net getName] $iterm
+    } elseif {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+if {[dict size $targets] == 0} {
+  utl::error FLW 963 "No asynchronous input of u_core_reset found from core_rst_n"
+}
+set count 0
+dict for {net_name iterms} $targets {
+  set net [$block findNet $net_name]
+  lassign [[lindex $iterms 0] getInst] flop
+  lassign [$flop getLocation] x y
+  foreach stage {1 2} {
+    set name core_rst_n_removal_delay_${count}_$stage
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr count
+}
+utl::info FLW 964 "Delayed core_rst_n at [llength [concat {*}[dict values $targets]]] synchroniser pins"
+
+repair_design_helper
+repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -34,7 +34,7 @@ FLOW_PLACE_INPUTS := constraints/func.sdc flow/settings.tcl flow/setup.tcl flow/
   flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl $(FLOW_STAMPS)/floorplan.hash
 FLOW_CTS_INPUTS := constraints/func.sdc flow/settings.tcl flow/setup.tcl flow/cts_setup.tcl \
   flow/cts.tcl $(FLOW_STAMPS)/place.hash
-FLOW_ROUTE_INPUTS := constraints/func.sdc flow/settings.tcl flow/setup.tcl \
+FLOW_ROUTE_INPUTS := constraints/func.sdc flow/settings.tcl flow/setup.tcl flow/grt_repair.tcl \
   $(FLOW_STAMPS)/cts.hash
 FLOW_ECO_INPUTS := constraints/func.sdc flow/settings.tcl flow/setup.tcl flow/eco_extract.tcl flow/eco.tcl \
   $(FLOW_STAMPS)/route.hash

@@ -13,9 +13,9 @@ The block is **not signed off**. It has been taken from RTL to GDS at full size,
 | four-line group throughput (`bench_group_cycles`) | at most 8 cycles | 7.75 | bench `+test=throughput`; sign-off signoff-r4 | 151e815, ee45349 |
 | last beat to first tile write | at most 7 edges | 7 (fence at 8) | bench `+test=interleave`, `+test=formats` | 151e815 |
 | placed setup slack at SS and FF, with OCV and uncertainty (ideal clocks) | no worse than -62 ps (5 % of the period) | -9.3 ps, TNS -92.3 ps | place-r5 | a52f435 |
-| setup slack after the clock tree (placement parasitics, SS and FF) | met | +10.1 ps | cts-r4 | cbcf085 |
-| hold slack after the clock tree (placement parasitics, SS and FF, `lite_clk` left to sign-off) | met | -93.3 ps, TNS -31.5 ns after 15,750 hold buffers | cts-r4 | cbcf085 |
-| global route overflow, M2 to M7 | 0 | 0 on every layer, highest use M3 at 37.9 % | route-r1 | cbcf085 |
+| setup slack after the clock tree (placement parasitics, SS and FF) | met | -4.9 ps (TNS -18.5 ps); +10.1 ps in cts-r4 | cts-r6 | 1ce2e5b |
+| hold slack after the clock tree (placement parasitics, SS and FF, `lite_clk` left to sign-off) | met | -72.4 ps, TNS -5.9 ns after 15,397 hold buffers, with the chains ordered by clock arrival | cts-r6 | 1ce2e5b |
+| global route overflow, M2 to M7 | 0 | 0 on every layer, highest use M2 at 43.1 % (1.44 m of wire) with the lower density and the new grid | route-r6 (first global route) | 1ce2e5b |
 | detailed route violations | 0 | 9,787 after the router's two iterations (51,054 after the first); sign-off counts 8,787 | route-r4, signoff-r4 | ee45349 |
 | setup in `func` and `shift` at SS, TT and FF, routed and extracted | met | -304.0 ps at SS in `func` (594 endpoints, TNS -72.9 ns); +46.2 ps at TT, +226.3 ps at FF; `shift` +1,458 ps at SS | signoff-r4 | ee45349 |
 | hold in `func` and `shift` at SS, TT and FF, routed and extracted | met | -126.7 ps at SS, -111.7 ps at TT, -101.7 ps at FF (2,803 endpoints); after the ECO stage -64.6 ps at SS, -49.6 ps at FF (78 endpoints, all on `lite_clk`), setup -284.3 ps at SS | signoff-r4; eco-r1 (`--only slack`) | ee45349 |
@@ -25,7 +25,7 @@ The block is **not signed off**. It has been taken from RTL to GDS at full size,
 | LVS | clean | 396 shorts | signoff-r4 | ee45349 |
 | instances | about 50,000 | 113,665 placed; 133,208 after the tree, hold repair and routing | place-r5, cts-r4, route-r4 | a52f435, cbcf085, ee45349 |
 | synthesized cells (locked plan: 100,000, 1.5 times allowed) | 150,000 logic cells | 106,141 at `N_CONV` = 8 | synthesis; signoff-r4 | 151e815, ee45349 |
-| utilization (cells and macros over the core) | 46 % at RTL freeze | 45.4 % at placement, 48.8 % in the final database | own check `utilization`, route-r4 | ee45349 |
+| utilization (cells and macros over the core) | 46 % at RTL freeze | 45.6 % at placement, 48.9 % after the tree (48.8 % in the final database of route-r4) | own check `utilization`, place-r6, cts-r6 | 1ce2e5b |
 | scan | 16 chains, balanced within one flop; shift through every chain | 16 chains of 1,357 to 1,358 flops; the shift simulation passes on all 16 in the final netlist | `make scan-shift`, route-r4 | ee45349 |
 | RTL line and branch coverage | 90 % | lines 100 %, branches 99.5 % | signoff-r4 | ee45349 |
 | mutants caught | 85 % of all, 70 % in control | 30 of 30 (100 %), 17 of 20 in control (85 %); survivors 98, 102 and 103 listed in `runs/function.rst` | signoff-r4 | ee45349 |
@@ -35,6 +35,9 @@ The block is **not signed off**. It has been taken from RTL to GDS at full size,
 | clock skew and insertion of the `core_clk` registers | reported | SS: 349 to 489 ps, mean 397, skew 140 ps; FF: skew 116 ps. SRAM clock pins mean 372 ps at SS | own check `clock_skew`, route-r4 | ee45349 |
 | power in the workload run | reported | 79.3 mW with the SRAMs' added power (62.1 mW in the instances, 40.8 mW of it in the macros' Liberty power) | signoff-r4 (power run) | ee45349 |
 | static IR drop per rail at the workload's power | 2.4 % (3 % at 1.25 times) | VDD 3.88 % (27.2 mV), VSS 3.79 % (26.6 mV) at the tag macros in the centre; 4.85 % and 4.74 % at 1.25 times (own check `ir_125`, maps `runs/ir_vdd.png`, `runs/ir_vss.png`) | signoff-r4 (IR run) | ee45349 |
+| static IR drop per rail at 79.4 mW, new grid, estimate at placement (not sign-off) | 2.4 % | VDD 1.93 % (13.5 mV), VSS 2.10 % (14.7 mV) at the tag macros | `flow/ir_estimate.tcl`, grid-r1 | e614940 |
+| SRAM duty in the peak workload (RTL) | every macro active as far as the design allows | line buffers 90.8 % and 67.4 %, tags 99.0 %, waiters 44.8 % and 1.4 %, tile banks 92.3 % | `make workload-duty`, workload-r1 | ce464d2 |
+| RTL against the final netlist (sign-off `rtl`) | every register and macro input matches | every item passes on the synthesized netlist, with the 33 flops that synthesis ties high listed | rtlcheck-r2 | 80f8dcf |
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates. The run records are in `runs/`, and `runs/runs.rst` is their table. The sign-off figures come from the whole run `signoff run signoff/organetto_gsp.toml --record` on the routed database of route-r4, except power and IR, which come from `--only power,ir` on the same route finished again with the scan output buffers renamed (`runs/signoff-r4.rst`). The own-check figures come from `make check-utilization`, `check-slvt-share` and `check-clock-skew` on that database.
 
@@ -55,20 +58,16 @@ The outline comes from 46 % utilization at about 2:1, (16,084 x 1.03 + 9,496) / 
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the review tables, Murphi models of the merge table (`make model`), the Python reference model, the full RTL at the planned size, the top-level bench with eleven runs, coverage and mutants in CI, constraints for both modes, the floorplan, pin plan, power grid and bump map, scan insertion with 16 chains and its shift simulation on the final netlist, placement, the clock tree, global routing without overflow, a detailed route to GDS, and the first whole sign-off run.
+Closed: the specification and interface (`doc/`), the review tables, Murphi models of the merge table (`make model`), the Python reference model, the full RTL at the planned size, the top-level bench with eleven runs and a peak workload that uses every SRAM macro (`runs/workload-r1.rst`), coverage and mutants in CI, constraints for both modes, the floorplan, pin plan and bump map, a power grid designed from an IR budget by layer (`runs/grid-r1.rst`, the specification's Power section), scan insertion with 16 chains and its shift simulation on the final netlist, placement, the clock tree, global routing without overflow, a detailed route to GDS, the hand-off views and their read-back checks (`make views`, `make views-check`, `runs/views-r1.rst`), and the `rtl` check on the synthesized netlist (`runs/rtlcheck-r2.rst`).
 
 Open, each with its figure in `signoff/pending` and its cause in the run records. In the order we would take them:
 
-* Placement density. The placer packed the logic into the middle of the die at its density target of 0.55 and left the corners nearly empty (`runs/layout.png`). A third of the 9,787 router violations, and most of the DRC markers, lie in the centre channel. The next placement needs a lower density target and more room in that channel.
-* Repair after global routing. It was skipped because its hold repair was too slow, and the routed setup then missed by 304 ps on long wires that it would have buffered; 886 pins break the slew limit. The next run repairs setup and design rules at global route, and leaves hold to the ECO stage.
-* Hold between scan neighbours. Four fifths of the hold TNS after the tree is on scan inputs between chain neighbours on different clock branches. Restitching each chain by clock arrival after the tree cut the estimated shortfall from 30.3 ns to 1.4 ns for 2 % more wire (`runs/cts-r4.rst`); it has not been written yet.
-* The ECO stage (`flow/eco_extract.tcl`, `flow/eco.tcl`) repaired hold on the routed database to +10 ps with extracted parasitics and about 7,450 buffers, and rerouted the 32,399 nets it touched, a quarter of the block, in 2 hours 52 minutes, ending with 10,418 router violations against 9,787 before it (`runs/eco-r1.rst`). Sign-off's timing of the ECO database gives hold -64.6 ps at SS (12 endpoints) and -49.6 ps at FF (78 endpoints), all between `lite_clk` configuration registers, which the flow leaves out of repair, and setup -284.3 ps at SS; only slack was run on it. The stage does not repair setup. An ECO this large belongs before detailed routing.
-* Clock skew between gated and ungated branches (140 ps at SS), which breaks the port register skew limit on 32 registers and the clock slew limit on 70 pins.
-* Hold from and to `lite_clk`, which the flow cannot repair with both corners loaded (the specification, Clock tree).
-* The `rtl` check pairs registers of `u_bank_xbar`, `u_line_sort` and one waiter wrongly because their netlist names differ from the RTL's; equiv and gatesim pass.
-* Port buffers on `scan_in[3]`, `[4]` and `[15]`, which the scan stitching leaves out.
-* The workload run never reads the high line buffer and never uses the second waiter, so the power run is not the all-macro peak (design review S5).
-* The hand-off views (`make views`, not run yet).
+* A clean detailed route, and sign-off of the new grid and placement. The flow now places at a density of 0.45, builds the grid of grid-r1, repairs design rules, setup and a bounded share of hold at global route (`flow/grt_repair.tcl`), and lets the router run up to 16 iterations. The sign-off figures in the table above are still those of route-r4 and eco-r1 until a route of this flow has been signed off.
+* Hold repair. Ordering each scan chain by clock arrival after the tree did not cut the hold buffers (15,397 against 15,750, `runs/cts-r6.rst`), and the flow's own hold repair at global route stops adding value after about 3,000 buffers but does not stop. The cause in the SI paths has not been read yet.
+* Clock skew between gated and ungated branches (140 ps at SS in route-r4), which breaks the port register skew limit and the clock slew limit and drives the hold repair. The tree is still built as in cts-r4.
+* Hold from and to `lite_clk`, which the flow cannot repair with both corners loaded (the specification, Clock tree), and hold at the first flop of each chain and at the west pass-through stage, from input ports whose budget the flow's timing does not let repair meet.
+* The ECO stage now also repairs design rules and setup, and delays `core_rst_n` at its synchronisers for the removal check in `shift`; it has not yet run on a route of this flow.
+* The IR drop with the new grid is an estimate at placement (1.93 % VDD, 2.10 % VSS at 79.4 mW); sign-off's IR with the peak workload on a final netlist of this flow has not run.
 * The cell count is about twice the requirements' estimate of 50,000 instances; `runs/synth-n16.rst` records the count and the choice of `N_CONV`.
 
 ## Using the repository

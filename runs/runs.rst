@@ -171,3 +171,14 @@ One row per run that decided something. Slack is in ps, the worst over the slow 
      -
      -
      - rtlcheck-r2
+   * - cts-skew-r1
+     - the database of cts-r6, timed again on a copy
+     - clock arrivals by gate, the cause of the shift-path hold misses, trials of chain order and gate balance
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - cts-skew-r1

@@ -68,3 +68,21 @@ own-checks-selftest:
 	$(call expect_fail,ir_125_missing,$(call run_ir_125,tests/cases/check_ir_125_missing,$(SELFTEST_OUT)),has no IR section)
 	$(call run_ir_125,tests/cases/check_ir_125_pass,$(SELFTEST_OUT)/pass)
 	@echo "own checks self-test: every check failed on its bad input, and the good IR report passed"
+
+# TRACK USE
+# Signal track use and grid share per layer over the macro channels and the pass-through band,
+# from the DEF of a routed database.
+TRACK_DEF ?= $(basename $(CHECK_DB)).def
+TRACK_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: track-use track-use-selftest
+track-use:
+	@mkdir -p $(CHECK_OUT)
+	python3 scripts/track_use.py $(TRACK_DEF) --lef $(TRACK_LEF) > $(CHECK_OUT)/track_use.tsv
+	@cat $(CHECK_OUT)/track_use.tsv
+
+# A DEF without signal routes must fail.
+track-use-selftest:
+	@if python3 scripts/track_use.py tests/cases/track_use_no_nets.def --lef $(TRACK_LEF); then \
+	  echo "track-use-selftest: passed on a DEF without signal routes"; exit 1; fi
+	@echo "track-use-selftest: the DEF without signal routes fails as expected"

@@ -4,7 +4,7 @@ Organetto-GSP is the gather-scatter stream prefetcher and tile memory of a mobil
 
 ![Routed layout](runs/layout.png)
 
-The block is **not signed off**. It has been taken from RTL to GDS at full size, with scan, the clock tree, a detailed route that is not clean, and a whole sign-off run on that route (`runs/signoff-r4.rst`), so that every class of violation is known. Setup misses by 304 ps and hold by 127 ps, the route has 9,787 violations, and LVS finds 396 shorts. An ECO stage that repairs hold on the routed database has been written and run at full size (`runs/eco-r1.rst`).
+The block is **not signed off**. It has been taken from RTL to GDS at full size, with scan, the clock tree, a detailed route that is not clean, and a whole sign-off run on that route (`runs/signoff-r4.rst`), so that every class of violation is known. Since then the grid has been rebuilt from an IR budget (estimated 2.10 % worst against 3.88 %), the placement spread, repair moved to global route, and the `rtl` check passes on synthesis. A route of that flow (route-r6) had not finished when this was written, so the sign-off figures below are still those of route-r4 unless a row names a later run.
 
 ## Targets and results
 
@@ -82,9 +82,9 @@ The whole sign-off, from a clean checkout to GDS:
 
     make signoff
 
-It runs the flow to GDS (synthesis, floorplan with the scan swap, placement with the chain stitching, the clock tree, routing, the ECO stage and finishing), the scan shift simulation through every chain of the final netlist (`make scan-shift`), `signoff run signoff/organetto_gsp.toml`, and the project's own checks (`make own-checks`: utilization, SLVT share, clock skew and insertion delay, and the drop at 1.25 times the peak power) with their self-test. By the stage times in `runs/` it takes about eight hours: at this size the detailed router alone takes 90 minutes and peaks at 45 GB, so the machine needs swap beside its 47 GB. The route of route-r4 and the records in `runs/` were made by calling the flow's steps directly, stage by stage, not by one `make signoff`; the committed flow has not yet been run end to end.
+It runs the flow to GDS (synthesis, floorplan with the scan swap, placement with the chain stitching, the clock tree with the chain ordering, global routing with repair, detailed routing, the ECO stage and finishing), the scan shift simulation through every chain of the final netlist (`make scan-shift`), `signoff run signoff/organetto_gsp.toml`, and the project's own checks (`make own-checks`: utilization, SLVT share, clock skew and insertion delay, and the drop at 1.25 times the peak power) with their self-test. On twelve threads synthesis took 6 minutes, floorplan and placement 17, the clock tree 20 and global routing with repair 40 (place-r6, cts-r6, route-r6); the detailed route, the ECO stage, finishing and sign-off (117 minutes in signoff-r4) come on top. The flow's stage stamps include the thread count, so a target run with another `NUM_CORES` than the flow's builds its stages again. The committed flow has not yet been run end to end by one `make signoff`.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` (the flow, under `build/flow`), `make views` (LEF, Liberty at SS and FF, netlist, SPEF, GDS and SDC under `build/views`), `make model` (the Murphi models; needs the Debian package `rumur`, not run in CI), `make refmodel`, `make bump-map`, `make place-picture`, `layout-picture` and `route-picture` (need ImageMagick).
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` (the flow, under `build/flow`), `make views` and `views-check` (the hand-off views under `build/views` and their read-back checks), `make workload-duty` (each SRAM macro's duty in the peak workload, in CI), `make track-use` (signal and grid track use per layer from a routed DEF), `make model` (the Murphi models; needs the Debian package `rumur`, not run in CI), `make refmodel`, `make bump-map`, `make place-picture`, `layout-picture` and `route-picture` (need ImageMagick).
 
 Tools the project needs: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3, and jemalloc (the Debian package `libjemalloc2`) for routing and the stages after it.
 

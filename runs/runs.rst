@@ -182,3 +182,58 @@ One row per run that decided something. Slack is in ps, the worst over the slow 
      -
      -
      - cts-skew-r1
+   * - grid-r1
+     - e614940, on route-r4 and on the placement of place-r6
+     - grid rebuilt from the IR budget, judged by the quick estimate
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - grid-r1
+   * - place-r6
+     - 1ce2e5b (density 0.45, scan input buffers, grid of grid-r1)
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - 45.6 %
+     - place-r6
+   * - cts-r6
+     - 1ce2e5b (chains ordered by clock arrival)
+     - clock tree
+     -
+     - -4.9
+     - -0.0185 ns
+     - -72.4
+     -
+     -
+     - 48.9 %
+     - cts-r6
+   * - drt-continue-r1
+     - the flow's own small design, outside the repository
+     - the detailed router run again on a routed database
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - drt-continue-r1
+   * - route-r6
+     - 6a6db56 with the buffer-limit error caught
+     - global route with repair; detailed route under way
+     -
+     - -17.8
+     - -0.0594 ns
+     - -52.0
+     - 0
+     - 41,480 after the first iteration
+     -
+     - route-r6

@@ -209,8 +209,8 @@ One row per run that decided something. Slack is in ps, the worst over the slow 
      - clock tree
      -
      - -4.9
-     - -0.0185 ns
-     - -72.4
+     - -18.5 ps
+     - -72.4 (TNS -5.9 ns)
      -
      -
      - 48.9 %
@@ -231,8 +231,8 @@ One row per run that decided something. Slack is in ps, the worst over the slow 
      - global route with repair; detailed route under way
      -
      - -17.8
-     - -0.0594 ns
-     - -52.0
+     - -59.4 ps
+     - -52.0 (TNS -3.4 ns before legalization)
      - 0
      - 41,480 after the first iteration
      -

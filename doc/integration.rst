@@ -65,7 +65,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS, 0.70 V at T
 * VDD is where r + c is even, so R1C1 at (20.64, 11.40) is VDD. There are 14 VDD and 14 VSS sites.
 * The chip's bump grid must put a VDD bump at block (20.64, 11.40).
 
-Under each bump column four M9 straps 1.6 um wide run the height of the die, VDD, VSS, VDD and VSS at -6, -2, +2 and +6 um from the column's centre, and four M8 straps run the same way under each bump row. The M9 straps are the block's supply pins in the LEF, and every pad lands on two straps of its own net.
+Under each bump column four M9 straps 1.6 um wide run the height of the die, VDD, VSS, VDD and VSS at -6, -2, +2 and +6 um from the column's centre. The M9 straps are the block's supply pins in the LEF, and every pad lands on two straps of its own net. Below them an M8 mesh spreads the current over the whole block.
 
 .. list-table::
    :header-rows: 1
@@ -79,9 +79,13 @@ Under each bump column four M9 straps 1.6 um wide run the height of the die, VDD
      - 0.018
      - 0.54
    * - M5
-     - VDD-VSS pairs over cells and macros, reaching the macros' M4 supply stripes
+     - VDD-VSS pairs over cells, reaching down to the rails
      - 0.12
-     - 2.16
+     - 10.8
+   * - M5
+     - VDD-VSS pairs over every macro, reaching its M4 supply stripes
+     - 0.12
+     - 1.08
    * - M6
      - VDD-VSS pairs
      - 0.288
@@ -89,13 +93,17 @@ Under each bump column four M9 straps 1.6 um wide run the height of the die, VDD
    * - M7
      - VDD-VSS pairs
      - 0.544
+     - 5.4
+   * - M8
+     - VDD-VSS pairs over the whole die
+     - 1.6
      - 10.8
-   * - M8, M9
-     - two VDD-VSS pairs under each bump row (M8) and column (M9)
+   * - M9
+     - two VDD-VSS pairs under each bump column
      - 1.6
      - 50
 
-The requirement is a static drop of at most 3 % of the supply per rail at 1.25 times the peak-workload power. Static drop scales with current, so at the workload's own power the block is held to 2.4 %, 15.1 mV per rail at 0.63 V. The figure is measured from the bumps to the cells and is the block's share only: the drop in the package and in the chip grid above the bumps adds to it, and the chip budget must hold both. The measured drop rests on estimated SRAM power and is in the README's results table.
+The requirement is a static drop of at most 3 % of the supply per rail at 1.25 times the peak-workload power. Static drop scales with current, so at the workload's own power the block is held to 2.4 %, 16.8 mV per rail at the 0.70 V of the typical corner at which power and IR are measured. The figure is measured from the bumps to the cells and is the block's share only: the drop in the package and in the chip grid above the bumps adds to it, and the chip budget must hold both. The measured drop rests on estimated SRAM power and is in the README's results table.
 
 Clocks
 ------

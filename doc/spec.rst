@@ -629,6 +629,8 @@ The tree builder of the flow builds the tree from ``core_clk`` with LVT ``BUFx12
 
 With both corners loaded in one session, OpenSTA gives ``lite_clk`` one corner's latency up to its gate at the other corner too. At SS the flow then saw ``lite_clk`` launch 170 ps early, and hold misses of up to 195 ps from ``lite_clk`` registers that SS alone does not have. The flow's own SDC leaves hold from and to ``lite_clk`` out of repair, and sign-off, which times one corner at a time, checks it. A single-corner analysis of the first tree found no hold miss into ``lite_clk``, and 11 real misses out of it at SS (worst -75 ps) and 18 at FF (worst -53 ps). The ECO stage leaves them out as well, so they are open.
 
+The builder splits ``core_clk`` at the port into a tree for the 100 clock-gate pins and a deeper one for the 2,111 ungated sinks, and balances the two with delay-buffer chains sized from its own estimate. In cts-r6 the gate groups arrived between 444 and 555 ps on average at SS, the large gated groups early and the small ``u_fanout`` groups late. Because the two trees share nothing after the port, the 5 % derate separates a launch on one from a capture on the other by 35 to 45 ps at FF with no pessimism removed, which is why neighbours of equal arrival on different gates still need hold buffers. Ordering each chain by gate and leaf, and balancing the gates by whole delay buffers, are the next changes (cts-skew-r1).
+
 Resets
 ------
 

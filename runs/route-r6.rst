@@ -93,3 +93,15 @@ Pin access took 3 minutes and the first iteration 25 minutes on twelve threads:
      - 43.8 GB (router's own figure; 44.6 GB resident by a sampler every 20 s), no swap used
 
 The first iteration has a fifth fewer violations than in route-r4 but is still dominated by M2 end-of-line keep-out (12,969) and M2 shorts (4,490). The grid now puts few stacks in the signal layers, so these come from the cell pins and the M2 rails; reading where they lie is the next step. The peak stays close to the machine's memory.
+
+The second iteration took 31 minutes and left 5,720 violations, against 9,787 in route-r4 after the same two iterations, still led by M2 end-of-line keep-out (1,983), M2 and M3 shorts (291 and 186) and M1 spacing (249). The router's peak stayed at 44.1 GB with no swap in use.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 5720.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0     82      0     50      0      3      0
+   EOL                  0    449      0    107      0     54      0      5      0      1
+   Metal Spacing      249    125      0    347      0     61      0     14      0      1
+   Short                0    291      9    186      1     59      1      3      0      0
+   eolKeepOut           0   1983      0    347      0    223      0     24      0      3

@@ -624,12 +624,12 @@ The tree builder of the flow builds the tree from ``core_clk`` with LVT ``BUFx12
 
 * The builder delays the ``lite_clk`` gate as if its branch were as deep as those of the other gates. In the first tree that put the configuration registers 380 ps behind the core registers, so the chain of delay buffers in front of the gate is removed.
 * The SRAM clock pins are taken off ``core_clk`` before the tree is built, because the builder would put the SRAMs on a tree of their own. Each SRAM then gets its own ``BUFx8`` at its clock pins, fed from the ungated tree net whose arrival puts the SRAM about 60 ps ahead of the mean register arrival at SS. The SRAM inputs need 50 ps of hold, and the early clock gives most of it without hold buffers in the channels. The read paths out of the SRAMs gain the same time.
-* Each scan chain keeps its flops but is ordered again by clock arrival at SS, latest first in bands of 10 ps and in stitched order inside a band (see Scan and clock gating).
+* Each scan chain keeps its flops but is ordered again by clock gate and leaf (see Scan and clock gating).
 * The SDC is read again with the tree built, so that the port budgets count from the mean register arrival, and timing is repaired at SS and FF together with 10 ps of setup and hold margin.
 
 With both corners loaded in one session, OpenSTA gives ``lite_clk`` one corner's latency up to its gate at the other corner too. At SS the flow then saw ``lite_clk`` launch 170 ps early, and hold misses of up to 195 ps from ``lite_clk`` registers that SS alone does not have. The flow's own SDC leaves hold from and to ``lite_clk`` out of repair, and sign-off, which times one corner at a time, checks it. A single-corner analysis of the first tree found no hold miss into ``lite_clk``, and 11 real misses out of it at SS (worst -75 ps) and 18 at FF (worst -53 ps). The ECO stage leaves them out as well, so they are open.
 
-The builder splits ``core_clk`` at the port into a tree for the 100 clock-gate pins and a deeper one for the 2,111 ungated sinks, and balances the two with delay-buffer chains sized from its own estimate. In cts-r6 the gate groups arrived between 444 and 555 ps on average at SS, the large gated groups early and the small ``u_fanout`` groups late. Because the two trees share nothing after the port, the 5 % derate separates a launch on one from a capture on the other by 35 to 45 ps at FF with no pessimism removed, which is why neighbours of equal arrival on different gates still need hold buffers. Ordering each chain by gate and leaf, and balancing the gates by whole delay buffers, are the next changes (cts-skew-r1).
+The builder splits ``core_clk`` at the port into a tree for the 100 clock-gate pins and a deeper one for the 2,111 ungated sinks, and balances the two with delay-buffer chains sized from its own estimate. In cts-r6 the gate groups arrived between 444 and 555 ps on average at SS, the large gated groups early and the small ``u_fanout`` groups late. Because the two trees share nothing after the port, the 5 % derate separates a launch on one from a capture on the other by 35 to 45 ps at FF with no pessimism removed, which is why neighbours of equal arrival on different gates still need hold buffers. Ordering each chain by gate and leaf is now part of the flow (cts-r7), and balancing the gates by whole delay buffers is the next change (cts-skew-r1).
 
 Resets
 ------
@@ -672,7 +672,7 @@ The block has full scan with 16 chains (``scan_in[i]`` to ``scan_out[i]``). The 
 
 The ASAP7 scan flop has only a QN output, so each flop inverts and the scan shift simulation checks each chain with the parity of its length. ``scan_out`` is tied low in the RTL, and the stitching moves the input of each port's buffer onto its chain's last QN, or puts a buffer named ``scan_out_i_buffer`` in place of the tie cell. A name with brackets, as the first stitching gave, is not found again by OpenSTA when it reads a SPEF. Each chain's first SI is fed by a port buffer next to its ``scan_in`` pin. The flow buffers ports before the chains exist, so the stitching adds the buffer where the port had none.
 
-Chains stitched by location put neighbours on different branches of the clock tree, and a flop behind a clock gate arrives up to 150 ps after an ungated neighbour. Most of the hold repair of the first trees was on such shift paths. Once the tree is built, each chain is therefore ordered again by clock arrival at SS, latest first, in bands of 10 ps, keeping the stitched order inside a band. A shift path then never captures more than one band after it launches. The ordering has not yet cut the hold repair: the tree of cts-r6 still took 15,397 hold buffers, 7,155 of them last in front of a scan input, against 15,750 without it. The eight flops of the two reset synchronisers keep their plain cells and stay off the chains, so no chain starts or ends on a synchroniser stage. The SRAM macros are not on the chains.
+Chains stitched by location put neighbours on different branches of the clock tree. The tree's gated and ungated parts share nothing after the port, so the 5 % derate separates a launch under one gate from a capture under another by 35 to 45 ps at FF, even when both clock at the same time. Once the tree is built, each chain is therefore ordered again by the mean SS arrival of its flops' clock gates, latest gate first (the ungated registers count as one gate), then by leaf net, latest first, and nearest neighbour inside a leaf. The chains keep their members. In cts-r7 this left 229 hold buffers in front of scan inputs instead of 7,155 and 10,459 hold buffers in all instead of 15,397, for about 65 mm more scan wire than the stitched order.
 
 Clock gates are used throughout for wide data registers that load on an enable. Every gate is a ``gsp_clock_gate`` with ``scan_en`` on its test enable, so shift clocks every flop.
 

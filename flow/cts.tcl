@@ -113,18 +113,54 @@ dict for {name terminals} $srams {
 detailed_placement
 
 # SCAN CHAIN ORDER
-# Chain neighbours on different branches of the tree left most of the hold repair: a flop that
-# clocks late captures from one that clocks early. Each chain keeps its flops but is ordered
-# again by clock arrival at the slow corner, latest first in bands of 10 ps and in stitched
-# order inside a band, so that a shift path's capture clock is never more than a band late.
-set band_width 10.0
-set arrivals [dict create]
+# A shift path between flops under different clock gates misses hold at FF even when both
+# clock at the same time, because the 5 % derate acts on clock paths that share little more
+# than the port and CRPR gives none of it back. Each chain keeps its flops and is ordered by
+# clock gate, latest gate first, then by leaf net, latest leaf first, and nearest neighbour
+# inside a leaf. Arrivals are those of the slow corner.
+proc ::gsp::leaf_gate {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return core_clk
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return [$inst getName]
+    }
+    set net [$input getNet]
+  }
+  return core_clk
+}
+
+set gate_of [dict create]
+set leaf_of [dict create]
+set gate_arrivals [dict create]
+set leaf_arrivals [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
   set iterm [lindex [sta::sta_to_db_pin $pin] 0]
-  if {$arrival ne "" && $iterm ne "NULL" && $iterm ne ""} {
-    dict set arrivals [[$iterm getInst] getName] $arrival
+  if {$arrival eq "" || $iterm eq "NULL" || $iterm eq ""} {
+    continue
   }
+  set name [[$iterm getInst] getName]
+  set leaf [[$iterm getNet] getName]
+  set gate [::gsp::leaf_gate [$iterm getNet]]
+  dict set gate_of $name $gate
+  dict set leaf_of $name $leaf
+  dict lappend gate_arrivals $gate $arrival
+  dict lappend leaf_arrivals $leaf $arrival
+}
+foreach table {gate_arrivals leaf_arrivals} {
+  set means [dict create]
+  dict for {key values} [set $table] {
+    dict set means $key [expr {double([tcl::mathop::+ {*}$values]) / [llength $values]}]
+  }
+  set $table $means
 }
 
 set chain_file $::env(RESULTS_DIR)/scan_chains.tsv
@@ -146,12 +182,43 @@ dict for {chain names} $chains {
   set flops {}
   foreach name $names {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![dict exists $arrivals $name]} {
+    if {$inst eq "NULL" || ![dict exists $gate_of $name]} {
       utl::error FLW 956 "Scan flop $name of chain $chain is missing or has no clock arrival"
     }
-    lappend flops [list $inst [expr {-int(floor([dict get $arrivals $name] / $band_width))}] [llength $flops]]
+    lappend flops [list $inst [expr {-[dict get $gate_arrivals [dict get $gate_of $name]]}] \
+      [expr {-[dict get $leaf_arrivals [dict get $leaf_of $name]]}] [llength $flops]]
   }
-  set ordered [lsort -integer -index 1 [lsort -integer -index 2 $flops]]
+  set sorted [lsort -real -index 1 [lsort -real -index 2 [lsort -integer -index 3 $flops]]]
+
+  # Nearest neighbour inside a leaf
+  set ordered {}
+  set last [[lindex $flops 0 0] getLocation]
+  set index 0
+  while {$index < [llength $sorted]} {
+    set key [lrange [lindex $sorted $index] 1 2]
+    set run {}
+    while {$index < [llength $sorted] && [lrange [lindex $sorted $index] 1 2] eq $key} {
+      lappend run [lindex $sorted $index]
+      incr index
+    }
+    while {[llength $run] > 0} {
+      set best 0
+      set best_distance ""
+      set position 0
+      foreach flop $run {
+        lassign [[lindex $flop 0] getLocation] x y
+        set distance [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $position
+          set best_distance $distance
+        }
+        incr position
+      }
+      lappend ordered [lindex $run $best]
+      set last [[lindex $run $best 0] getLocation]
+      set run [lreplace $run $best $best]
+    }
+  }
 
   set first [[lindex $flops 0 0] findITerm SI]
   set previous [$first getNet]
@@ -185,7 +252,7 @@ dict for {chain names} $chains {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
-    if {[lindex $flop 2] != $position} {
+    if {[lindex $flop 3] != $position} {
       incr moved
     }
     puts $listing "$chain\t$position\t[$inst getName]"
@@ -194,7 +261,7 @@ dict for {chain names} $chains {
   $output connect $previous
 }
 close $listing
-utl::info FLW 958 "Ordered the scan chains by clock arrival, $moved flops moved"
+utl::info FLW 958 "Ordered the scan chains by clock gate and leaf, $moved flops moved"
 
 # Shift-path buffers left with no load
 set removed 0

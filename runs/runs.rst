@@ -237,3 +237,14 @@ One row per run that decided something. Slack is in ps, the worst over the slow 
      - 41,480 after the first iteration
      -
      - route-r6
+   * - cts-r7
+     - flow/cts.tcl with the chain order by gate and leaf, on the placement of place-r6 built again on two threads
+     - clock tree, in a work folder of its own
+     -
+     - -6.0
+     - -22.8 ps
+     - +9.8
+     -
+     -
+     -
+     - cts-r7

@@ -105,3 +105,65 @@ The second iteration took 31 minutes and left 5,720 violations, against 9,787 in
    Metal Spacing      249    125      0    347      0     61      0     14      0      1
    Short                0    291      9    186      1     59      1      3      0      0
    eolKeepOut           0   1983      0    347      0    223      0     24      0      3
+
+The router then converged in two more iterations and was left with two markers, which it kept through its last iteration (index 15). The stage took 1 hour 30 minutes with pin access and both antenna checks, of which the iterations took 1 hour 25 minutes, and its peak was 45.2 GB by the flow's own measure (44.1 GB by the router's). No swap was used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - time (min)
+   * - 0
+     - 41,480
+     - 25.4
+   * - 1
+     - 5,720
+     - 31.1
+   * - 2
+     - 3,466
+     - 17.7
+   * - 3
+     - 65
+     - 7.2
+   * - 4
+     - 4
+     - 0.9
+   * - 6
+     - 2
+     - 2.3
+   * - 7 to 15
+     - 2
+     - under 1 each
+
+::
+
+   violation type: Metal Spacing
+           srcs: net:core_clk net:core_rst_n
+           bbox = (176.4240, 172.5970) - (176.4480, 172.8000) on Layer M5
+   violation type: Metal Spacing
+           srcs: net:scan_en net:core_clk
+           bbox = (176.3760, 172.5490) - (176.4000, 172.8000) on Layer M5
+   [INFO ANT-0002] Found 0 net violations.
+   Total wire length = 1205179 um.
+
+Both markers lie at the north edge, between the ``core_clk`` pin and its neighbours ``scan_en`` and ``core_rst_n``, on M5 outside the core. The clock net carries the tree's non-default rule, which doubles its spacing, while the pin placer put the neighbouring pins one track away. The fix is a free track on each side of the ``core_clk`` pin in ``flow/pins.tcl``; it has not been made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-r4 (two iterations, the most it was allowed)
+     - this run
+   * - violations at the end
+     - 9,787
+     - 2
+   * - wire length
+     - 1.10 m
+     - 1.21 m
+   * - router time
+     - about 90 minutes
+     - 85 minutes
+   * - router peak
+     - 45 GB, with swap in use
+     - 44.1 GB, no swap in use

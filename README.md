@@ -4,7 +4,7 @@ Organetto-GSP is the gather-scatter stream prefetcher and tile memory of a mobil
 
 ![Routed layout](runs/layout.png)
 
-The block is **not signed off**. It has been taken from RTL to GDS at full size, with scan, the clock tree, a detailed route that is not clean, and a whole sign-off run on that route (`runs/signoff-r4.rst`), so that every class of violation is known. Since then the grid has been rebuilt from an IR budget (estimated 2.10 % worst against 3.88 %), the placement spread, repair moved to global route, and the `rtl` check passes on synthesis. A route of that flow (route-r6) had not finished when this was written, so the sign-off figures below are still those of route-r4 unless a row names a later run.
+The block is **not signed off**. It has been taken from RTL to GDS at full size, with scan, the clock tree, a detailed route that is not clean, and a whole sign-off run on that route (`runs/signoff-r4.rst`), so that every class of violation is known. Since then the grid has been rebuilt from an IR budget (estimated 2.10 % worst against 3.88 %), the placement spread, repair moved to global route, and the `rtl` check passes on synthesis. A route of that flow (route-r6) converged to 2 violations; the sign-off figures below are still those of route-r4 unless a row names a later run.
 
 ## Targets and results
 
@@ -16,7 +16,7 @@ The block is **not signed off**. It has been taken from RTL to GDS at full size,
 | setup slack after the clock tree (placement parasitics, SS and FF) | met | -4.9 ps (TNS -18.5 ps); +10.1 ps in cts-r4 | cts-r6 | 1ce2e5b |
 | hold slack after the clock tree (placement parasitics, SS and FF, `lite_clk` left to sign-off) | met | -72.4 ps, TNS -5.9 ns after 15,397 hold buffers, with the chains ordered by clock arrival | cts-r6 | 1ce2e5b |
 | global route overflow, M2 to M7 | 0 | 0 on every layer, highest use M2 at 43.1 % (1.44 m of wire) with the lower density and the new grid | route-r6 (first global route) | 1ce2e5b |
-| detailed route violations | 0 | 9,787 after the router's two iterations (51,054 after the first); sign-off counts 8,787 | route-r4, signoff-r4 | ee45349 |
+| detailed route violations | 0 | 2 (M5 spacing at the `core_clk` pin) after the router converged in 16 iterations, 85 minutes, 44.1 GB peak without swap; route-r4 had 9,787 after its two | route-r6 | 6a6db56 |
 | setup in `func` and `shift` at SS, TT and FF, routed and extracted | met | -304.0 ps at SS in `func` (594 endpoints, TNS -72.9 ns); +46.2 ps at TT, +226.3 ps at FF; `shift` +1,458 ps at SS | signoff-r4 | ee45349 |
 | hold in `func` and `shift` at SS, TT and FF, routed and extracted | met | -126.7 ps at SS, -111.7 ps at TT, -101.7 ps at FF (2,803 endpoints); after the ECO stage -64.6 ps at SS, -49.6 ps at FF (78 endpoints, all on `lite_clk`), setup -284.3 ps at SS | signoff-r4; eco-r1 (`--only slack`) | ee45349 |
 | port register skew and clock slew | 62.5 ps, 60 ps | 84.6 ps at SS (32 of 3,715 port registers), 139.8 ps at TT (70 pins) | signoff-r4 | ee45349 |
@@ -62,7 +62,7 @@ Closed: the specification and interface (`doc/`), the review tables, Murphi mode
 
 Open, each with its figure in `signoff/pending` and its cause in the run records. In the order we would take them:
 
-* A clean detailed route, and sign-off of the new grid and placement. The flow now places at a density of 0.45, builds the grid of grid-r1, repairs design rules, setup and a bounded share of hold at global route (`flow/grt_repair.tcl`), and lets the router run up to 16 iterations. The sign-off figures in the table above are still those of route-r4 and eco-r1 until a route of this flow has been signed off.
+* Sign-off of the new grid and placement, and the last two router markers. The flow now places at a density of 0.45, builds the grid of grid-r1, repairs design rules, setup and a bounded share of hold at global route (`flow/grt_repair.tcl`), and lets the router run up to 16 iterations; route-r6 converged to 2 M5 spacing markers between the `core_clk` pin, whose net has the tree's double spacing, and its neighbouring pins, which a free track on each side of that pin should remove.
 * Hold repair. Ordering each scan chain by clock arrival did not cut the hold buffers (cts-r6), because the derate acts on clock paths that the gated and ungated trees do not share (`runs/cts-skew-r1.rst`). The flow now orders each chain by clock gate and leaf, which in a trial of the tree stage (cts-r7) repaired hold completely with 10,459 buffers instead of 15,397, 229 of them in front of scan inputs instead of 7,155; the flow has not yet routed such a tree.
 * Clock skew between gated and ungated branches (140 ps at SS in route-r4), which breaks the port register skew limit and the clock slew limit and drives the hold repair. The tree is still built as in cts-r4.
 * Hold from and to `lite_clk`, which the flow cannot repair with both corners loaded (the specification, Clock tree), and hold at the first flop of each chain and at the west pass-through stage, from input ports whose budget the flow's timing does not let repair meet.

@@ -248,3 +248,14 @@ One row per run that decided something. Slack is in ps, the worst over the slow 
      -
      -
      - cts-r7
+   * - track-use-r1
+     - d9bce05, the route of route-r6 finished without the ECO stage
+     - signal and grid track use per layer over the macro channels and the pass-through band
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - track-use-r1

@@ -259,3 +259,14 @@ One row per run that decided something. Slack is in ps, the worst over the slow 
      -
      -
      - track-use-r1
+   * - eco-r2
+     - 6a6db56, on the route of route-r6
+     - ECO repair to the margins; stopped before its reroute of 25,748 nets
+     -
+     - -17.4 before repair
+     -
+     - -51.0 at FF before repair
+     -
+     -
+     -
+     - eco-r2

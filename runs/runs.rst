@@ -270,3 +270,14 @@ One row per run that decided something. Slack is in ps, the worst over the slow 
      -
      -
      - eco-r2
+   * - signoff-r6
+     - 6a6db56, the route of route-r6 finished without the ECO stage
+     - sign-off power, IR, slack and electrical; own checks
+     - 128,685 cells
+     - -17.4
+     - -0.32 ns
+     - -56.6 at SS, -51.0 at FF
+     -
+     - 2 router markers
+     - 49.2 %
+     - signoff-r6

@@ -4,7 +4,7 @@ Organetto-GSP is the gather-scatter stream prefetcher and tile memory of a mobil
 
 ![Routed layout](runs/layout.png)
 
-The block is **not signed off**. It has been taken from RTL to GDS at full size, with scan, the clock tree, a detailed route that is not clean, and a whole sign-off run on that route (`runs/signoff-r4.rst`), so that every class of violation is known. Since then the grid has been rebuilt from an IR budget (estimated 2.10 % worst against 3.88 %), the placement spread, repair moved to global route, and the `rtl` check passes on synthesis. A route of that flow (route-r6) converged to 2 violations; the sign-off figures below are still those of route-r4 unless a row names a later run.
+The block is **not signed off**. It has been taken from RTL to GDS at full size, with scan, the clock tree, a detailed route that is not clean, and a whole sign-off run on that route (`runs/signoff-r4.rst`), so that every class of violation is known. Since then the grid has been rebuilt from an IR budget (estimated 2.10 % worst against 3.88 %), the placement spread, repair moved to global route, and the `rtl` check passes on synthesis. A route of that flow (route-r6) converged to 2 violations; its sign-off figures without the ECO stage are in `runs/signoff-r6.rst`, and rows that name no later run are still those of route-r4.
 
 ## Targets and results
 
@@ -17,10 +17,10 @@ The block is **not signed off**. It has been taken from RTL to GDS at full size,
 | hold slack after the clock tree (placement parasitics, SS and FF, `lite_clk` left to sign-off) | met | -72.4 ps, TNS -5.9 ns after 15,397 hold buffers, with the chains ordered by clock arrival | cts-r6 | 1ce2e5b |
 | global route overflow, M2 to M7 | 0 | 0 on every layer, highest use M2 at 43.1 % (1.44 m of wire) with the lower density and the new grid | route-r6 (first global route) | 1ce2e5b |
 | detailed route violations | 0 | 2 (M5 spacing at the `core_clk` pin) after the router converged in 16 iterations, 85 minutes, 44.1 GB peak without swap; route-r4 had 9,787 after its two | route-r6 | 6a6db56 |
-| setup in `func` and `shift` at SS, TT and FF, routed and extracted | met | -304.0 ps at SS in `func` (594 endpoints, TNS -72.9 ns); +46.2 ps at TT, +226.3 ps at FF; `shift` +1,458 ps at SS | signoff-r4 | ee45349 |
-| hold in `func` and `shift` at SS, TT and FF, routed and extracted | met | -126.7 ps at SS, -111.7 ps at TT, -101.7 ps at FF (2,803 endpoints); after the ECO stage -64.6 ps at SS, -49.6 ps at FF (78 endpoints, all on `lite_clk`), setup -284.3 ps at SS | signoff-r4; eco-r1 (`--only slack`) | ee45349 |
+| setup in `func` and `shift` at SS, TT and FF, routed and extracted | met | -17.4 ps at SS in `func` (51 endpoints, TNS -0.32 ns) before the ECO stage, which repaired it to +10.8 ps but could not route its changes in the session; route-r4 had -304.0 ps | signoff-r6, eco-r2 | 6a6db56 |
+| hold in `func` and `shift` at SS, TT and FF, routed and extracted | met | before the ECO stage -56.6 ps at SS, -51.0 ps at FF (1,350 endpoints, TNS -4.5 ns), removal from `core_rst_n` -56.8 ps in `shift`; the ECO repaired hold to +10.0 ps with 2,797 buffers but was not routed; route-r4 had -126.7 ps and -101.7 ps | signoff-r6, eco-r2 | 6a6db56 |
 | port register skew and clock slew | 62.5 ps, 60 ps | 84.6 ps at SS (32 of 3,715 port registers), 139.8 ps at TT (70 pins) | signoff-r4 | ee45349 |
-| slew and capacitance | Liberty limits | 886 pins over slew at SS, 3 over capacitance | signoff-r4 | ee45349 |
+| slew and capacitance | Liberty limits | 217 pins over slew at SS, 50 at FF, before the ECO stage's design repair; route-r4 had 886 | signoff-r6 | 6a6db56 |
 | DRC | no rule beyond a stock block's | 705 markers of 11 rules in 126 of 630 windows | signoff-r4 | ee45349 |
 | LVS | clean | 396 shorts | signoff-r4 | ee45349 |
 | instances | about 50,000 | 113,665 placed; 133,208 after the tree, hold repair and routing | place-r5, cts-r4, route-r4 | a52f435, cbcf085, ee45349 |
@@ -31,10 +31,10 @@ The block is **not signed off**. It has been taken from RTL to GDS at full size,
 | mutants caught | 85 % of all, 70 % in control | 30 of 30 (100 %), 17 of 20 in control (85 %); survivors 98, 102 and 103 listed in `runs/function.rst` | signoff-r4 | ee45349 |
 | gate-level bench on the synthesized and final netlists | every run passes | 22 of 22 items pass | signoff-r4 | ee45349 |
 | equivalence, synthesized to final netlist | proved | passed | signoff-r4 | ee45349 |
-| SLVT share of cells | at most 25 % | 0.6 % in the final database (707 of 126,584 cells) | own check `slvt_share`, route-r4 | ee45349 |
-| clock skew and insertion of the `core_clk` registers | reported | SS: 349 to 489 ps, mean 397, skew 140 ps; FF: skew 116 ps. SRAM clock pins mean 372 ps at SS | own check `clock_skew`, route-r4 | ee45349 |
-| power in the workload run | reported | 79.3 mW with the SRAMs' added power (62.1 mW in the instances, 40.8 mW of it in the macros' Liberty power) | signoff-r4 (power run) | ee45349 |
-| static IR drop per rail at the workload's power | 2.4 % (3 % at 1.25 times) | VDD 3.88 % (27.2 mV), VSS 3.79 % (26.6 mV) at the tag macros in the centre; 4.85 % and 4.74 % at 1.25 times (own check `ir_125`, maps `runs/ir_vdd.png`, `runs/ir_vss.png`) | signoff-r4 (IR run) | ee45349 |
+| SLVT share of cells | at most 25 % | 1.4 % (1,841 of 128,685 cells) | own check `slvt_share`, signoff-r6 database | 6a6db56 |
+| clock skew and insertion of the `core_clk` registers | reported | SS: 383 to 564 ps, skew 181 ps; FF: skew 134 ps; SRAM clock pins 22 ps ahead of the mean register at SS (tree of cts-r6) | own check `clock_skew`, signoff-r6 database | 6a6db56 |
+| power in the workload run | reported | 83.6 mW over the peak window of the workload (58.1 mW in the macros) | signoff-r6 | 6a6db56 |
+| static IR drop per rail at the workload's power | 2.4 % (3 % at 1.25 times) | VDD 2.08 % (14.6 mV) at the tag macro, VSS 2.43 % (17.0 mV) at a clock buffer in the south-east bank channel, at 83.6 mW of the peak workload; 2.60 % and 3.04 % at 1.25 times (own check `ir_125`, maps `runs/ir_vdd.png`, `runs/ir_vss.png`); route-r4 had 3.88 % and 3.79 % | signoff-r6 (route-r6 without the ECO stage) | 6a6db56 |
 | static IR drop per rail at 79.4 mW, new grid, estimate at placement (not sign-off) | 2.4 % | VDD 1.93 % (13.5 mV), VSS 2.10 % (14.7 mV) at the tag macros | `flow/ir_estimate.tcl`, grid-r1 | e614940 |
 | SRAM duty in the peak workload (RTL) | every macro active as far as the design allows | line buffers 90.8 % and 67.4 %, tags 99.0 %, waiters 44.8 % and 1.4 %, tile banks 92.3 % | `make workload-duty`, workload-r1 | ce464d2 |
 | RTL against the final netlist (sign-off `rtl`) | every register and macro input matches | every item passes on the synthesized netlist, with the 33 flops that synthesis ties high listed | rtlcheck-r2 | 80f8dcf |

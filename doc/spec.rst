@@ -872,7 +872,7 @@ Offsets count from the core edge (macro grid: from the macro edge) to the centre
      - vertical
      - 0.12
      - 0.072
-     - 10.8
+     - 5.4
      - 1.5
      - core, outside the macro halos
    * - M5
@@ -915,7 +915,7 @@ Under each bump column lie two M9 pairs, at -6, -2, +2 and +6 um from the column
 
 Vias are placed at every crossing of straps of one net:
 
-* M1 to M2 on the rails, and M2 to M5 stacks where an M5 strap crosses a rail. At 10.8 um there are five times fewer stacks than in the first grid.
+* M1 to M2 on the rails, and M2 to M5 stacks where an M5 strap crosses a rail. At 5.4 um there are 2.5 times fewer stacks than in the first grid. At 10.8 um the rows of a 14 um bank channel reached a single pair of straps, and the first routed design of this grid had its worst VSS drop there (signoff-r6).
 * M4 to M5 over the macros, where the straps cross the macros' M4 supply stripes, and M5 to M6.
 * M6 to M7 with a cut pitch of 0.078 um and M8 to M9 with 0.114 um, because the default arrays break the kit's cut spacing. M7 to M8 uses the default array.
 
@@ -971,6 +971,8 @@ The budget splits the drop at the worst point, the VSS pin of tag macro 0, by la
      - 14.7 (2.10 %)
 
 Most of the drop lies between the bumps and the top of the grid, because a point midway between bumps is 25 to 35 um from the nearest one of its net. Away from the four register files no point drops more than 9.6 mV. In the estimate on the first routed design, a uniform M8 mesh took the worst point from 3.80 % to 2.68 %, the sparser M5 in the core cost 0.09 points of that, denser M5 over the macros brought it to 2.45 % and M7 at 5.4 um to 1.90 %. A finer M8 mesh or a denser bump pitch is the next step if the workload's power grows.
+
+The table above was made with the core M5 straps at 10.8 um. Sign-off on the first route of that grid, with the peak workload's own instance power (83.6 mW), found VDD at 2.08 % at the tag macro but VSS at 2.43 % at a clock buffer at the foot of the south-east bank channel, where the cell power is far above its area share and the rows reach one strap pair. The estimate with that power table gave 16.4 mV there against sign-off's 17.0 mV. With the core M5 straps at 5.4 um it gives 14.7 mV on VSS and 13.7 mV on VDD, both again at the tag macro (grid-r2).
 
 Macro power
 ~~~~~~~~~~~

@@ -13,10 +13,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # Straps over cells and macros
-# M5 ties the rails to M6 only every 10.8 um, so that few M2 to M5 via stacks stand in the
-# signal layers. M7 at 5.4 um and the M8 mesh carry the current sideways from the bump
+# M5 ties the rails to M6 only every 5.4 um, so that few M2 to M5 via stacks stand in the
+# signal layers. At 10.8 um the rows of a bank channel reached one pair, and VSS peaked there
+# (signoff-r6). M7 at 5.4 um and the M8 mesh carry the current sideways from the bump
 # columns, where most of the drop lay with M8 under the bump rows alone.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 3.0 \

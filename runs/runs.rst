@@ -281,3 +281,14 @@ One row per run that decided something. Slack is in ps, the worst over the slow 
      - 2 router markers
      - 49.2 %
      - signoff-r6
+   * - grid-r2
+     - the final database of signoff-r6, grid built again with core M5 at 5.4 um
+     - quick IR estimate with sign-off's instance power
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - grid-r2

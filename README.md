@@ -67,7 +67,7 @@ Open, each with its figure in `signoff/pending` and its cause in the run records
 * Clock skew between gated and ungated branches (140 ps at SS in route-r4), which breaks the port register skew limit and the clock slew limit and drives the hold repair. The tree is still built as in cts-r4.
 * Hold from and to `lite_clk`, which the flow cannot repair with both corners loaded (the specification, Clock tree), and hold at the first flop of each chain and at the west pass-through stage, from input ports whose budget the flow's timing does not let repair meet.
 * The ECO stage now also repairs design rules and setup, and delays `core_rst_n` at its synchronisers for the removal check in `shift`. On route-r6 it repaired setup and hold to the margins in six minutes, but legalizing its 2,797 hold buffers moved 15,440 cells, and the 25,748 nets to route again could not be routed within the session (`runs/eco-r2.rst`). A tree that needs less hold repair (cts-r7) and legalization that leaves unchanged cells in place are the next steps.
-* IR on VSS. With the new grid sign-off gives VDD 2.08 % and VSS 2.43 % (3.04 % at 1.25 times) at the peak workload on route-r6; the VSS peak sits in the south-east bank channel, whose rows reach only one pair of core M5 straps (`runs/signoff-r6.rst`). M5 straps at the macro pitch in the channels, then a new IR result, should close it; the grid is not frozen until then.
+* IR on VSS. With the new grid sign-off gives VDD 2.08 % and VSS 2.43 % (3.04 % at 1.25 times) at the peak workload on route-r6; the VSS peak sits in the south-east bank channel, whose rows reached only one pair of core M5 straps (`runs/signoff-r6.rst`). The core M5 straps are now at 5.4 um, which the estimate with sign-off's own instance power puts at 14.7 mV on VSS, back at the tag macro (`runs/grid-r2.rst`); the grid is frozen only when sign-off confirms it on a route.
 * The cell count is about twice the requirements' estimate of 50,000 instances; `runs/synth-n16.rst` records the count and the choice of `N_CONV`.
 
 ## Using the repository

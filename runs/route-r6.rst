@@ -147,7 +147,7 @@ The router then converged in two more iterations and was left with two markers, 
    [INFO ANT-0002] Found 0 net violations.
    Total wire length = 1205179 um.
 
-Both markers lie at the north edge, between the ``core_clk`` pin and its neighbours ``scan_en`` and ``core_rst_n``, on M5 outside the core. The clock net carries the tree's non-default rule, which doubles its spacing, while the pin placer put the neighbouring pins one track away. The fix is a free track on each side of the ``core_clk`` pin in ``flow/pins.tcl``; it has not been made.
+Both markers lie at the north edge, between the ``core_clk`` pin and its neighbours ``scan_en`` and ``core_rst_n``, on M5 outside the core. The clock net carries the tree's non-default rule, which doubles its spacing, while the pin placer put the neighbouring pins one track away. ``flow/pins.tcl`` now places the ``core_clk`` pin on the M5 track nearest the die's centre and keeps two tracks on each side free of other pins. Run on the placement database before pin placement, it put ``core_clk`` at x = 170.652 um and its nearest neighbours at 170.508 and 170.796 um, three tracks away; the route with it has not been run.
 
 .. list-table::
    :header-rows: 1

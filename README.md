@@ -62,7 +62,7 @@ Closed: the specification and interface (`doc/`), the review tables, Murphi mode
 
 Open, each with its figure in `signoff/pending` and its cause in the run records. In the order we would take them:
 
-* Sign-off of the new grid and placement, and the last two router markers. The flow now places at a density of 0.45, builds the grid of grid-r1, repairs design rules, setup and a bounded share of hold at global route (`flow/grt_repair.tcl`), and lets the router run up to 16 iterations; route-r6 converged to 2 M5 spacing markers between the `core_clk` pin, whose net has the tree's double spacing, and its neighbouring pins, which a free track on each side of that pin should remove.
+* Sign-off of the new grid and placement, and the last two router markers. The flow now places at a density of 0.45, builds the grid of grid-r1, repairs design rules, setup and a bounded share of hold at global route (`flow/grt_repair.tcl`), and lets the router run up to 16 iterations; route-r6 converged to 2 M5 spacing markers between the `core_clk` pin, whose net has the tree's double spacing, and its neighbouring pins, which the pin placement now keeps two tracks away (`runs/route-r6.rst`); not yet routed.
 * Hold repair. Ordering each scan chain by clock arrival did not cut the hold buffers (cts-r6), because the derate acts on clock paths that the gated and ungated trees do not share (`runs/cts-skew-r1.rst`). The flow now orders each chain by clock gate and leaf, which in a trial of the tree stage (cts-r7) repaired hold completely with 10,459 buffers instead of 15,397, 229 of them in front of scan inputs instead of 7,155; the flow has not yet routed such a tree.
 * Clock skew between gated and ungated branches (140 ps at SS in route-r4), which breaks the port register skew limit and the clock slew limit and drives the hold repair. The tree is still built as in cts-r4.
 * Hold from and to `lite_clk`, which the flow cannot repair with both corners loaded (the specification, Clock tree), and hold at the first flop of each chain and at the west pass-through stage, from input ports whose budget the flow's timing does not let repair meet.

@@ -92,7 +92,18 @@ This database has not been through the ECO stage, whose repair (eco-r2) brought 
 
 Own checks on the same database: utilization 49.2 % (45.6 % at placement), SLVT 1.4 % of cells (limit 25 %), clock skew of the ``core_clk`` registers 382.9 to 563.7 ps at SS (180.8 ps) and 223.9 to 358.3 ps at FF (134.4 ps), ``lite_clk`` registers 32 ps after the mean register, SRAM clock pins 22 ps ahead of it.
 
+Routing
+-------
+
+::
+
+   FAIL  routing      6 of 7 items passed, 1702 s
+           fail pending/*: nothing fails under the pending row organetto_gsp:routing: remove the row
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+Every item of sign-off's routing check passes on this route: its own checker with the technology LEF's rules finds no marker, and the trace finds no open, short or wire outside the die. The two markers that the router kept are spacing to the clock net's non-default rule, which sign-off holds to the LEF's spacing. The pending row for routing is removed.
+
 Not run
 -------
 
-routing, clocks (still running when this was written, see below if present), drc, lvs, the function checks on this netlist, and the scan shift simulation. The ECO stage's result does not exist.
+clocks (still running when this was written), drc, lvs, the function checks on this netlist, and the scan shift simulation. The ECO stage's result does not exist.

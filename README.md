@@ -16,7 +16,7 @@ The block is **not signed off**. It has been taken from RTL to GDS at full size,
 | setup slack after the clock tree (placement parasitics, SS and FF) | met | -4.9 ps (TNS -18.5 ps); +10.1 ps in cts-r4 | cts-r6 | 1ce2e5b |
 | hold slack after the clock tree (placement parasitics, SS and FF, `lite_clk` left to sign-off) | met | -72.4 ps, TNS -5.9 ns after 15,397 hold buffers, with the chains ordered by clock arrival | cts-r6 | 1ce2e5b |
 | global route overflow, M2 to M7 | 0 | 0 on every layer, highest use M2 at 43.1 % (1.44 m of wire) with the lower density and the new grid | route-r6 (first global route) | 1ce2e5b |
-| detailed route violations | 0 | 2 (M5 spacing at the `core_clk` pin) after the router converged in 16 iterations, 85 minutes, 44.1 GB peak without swap; route-r4 had 9,787 after its two | route-r6 | 6a6db56 |
+| detailed route violations | 0 | sign-off's routing check passes (no marker, open or short); the router kept 2 markers of the clock net's double spacing at the `core_clk` pin. 16 iterations in 85 minutes, 44.1 GB peak without swap; route-r4 had 9,787 after its two | route-r6, signoff-r6 | 6a6db56 |
 | setup in `func` and `shift` at SS, TT and FF, routed and extracted | met | -17.4 ps at SS in `func` (51 endpoints, TNS -0.32 ns) before the ECO stage, which repaired it to +10.8 ps but could not route its changes in the session; route-r4 had -304.0 ps | signoff-r6, eco-r2 | 6a6db56 |
 | hold in `func` and `shift` at SS, TT and FF, routed and extracted | met | before the ECO stage -56.6 ps at SS, -51.0 ps at FF (1,350 endpoints, TNS -4.5 ns), removal from `core_rst_n` -56.8 ps in `shift`; the ECO repaired hold to +10.0 ps with 2,797 buffers but was not routed; route-r4 had -126.7 ps and -101.7 ps | signoff-r6, eco-r2 | 6a6db56 |
 | port register skew and clock slew | 62.5 ps, 60 ps | 84.6 ps at SS (32 of 3,715 port registers), 139.8 ps at TT (70 pins) | signoff-r4 | ee45349 |

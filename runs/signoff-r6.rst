@@ -103,7 +103,19 @@ Routing
 
 Every item of sign-off's routing check passes on this route: its own checker with the technology LEF's rules finds no marker, and the trace finds no open, short or wire outside the die. The two markers that the router kept are spacing to the clock net's non-default rule, which sign-off holds to the LEF's spacing. The pending row for routing is removed.
 
+LVS
+---
+
+::
+
+   FAIL  lvs          7 of 8 items passed, 237 s
+           fail pending/*: nothing fails under the pending row organetto_gsp:lvs: remove the row
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeram_256x64, fakeregfile_128x64, fakeregfile_32x46
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+Every item of sign-off's LVS passes on the GDS of this route, against 396 shorts on route-r4; the pending row is removed. As the notes say, the kit has no LVS deck, so the check traces metal and vias to the cells' pins, and the SRAM macros are black boxes.
+
 Not run
 -------
 
-clocks (still running when this was written), drc, lvs, the function checks on this netlist, and the scan shift simulation. The ECO stage's result does not exist.
+clocks and drc (still running when this was written, see below if present), the function checks on this netlist, and the scan shift simulation. The ECO stage's result does not exist.

@@ -22,7 +22,7 @@ The block is **not signed off**. It has been taken from RTL to GDS at full size,
 | port register skew and clock slew | 62.5 ps, 60 ps | 84.6 ps at SS (32 of 3,715 port registers), 139.8 ps at TT (70 pins) | signoff-r4 | ee45349 |
 | slew and capacitance | Liberty limits | 217 pins over slew at SS, 50 at FF, before the ECO stage's design repair; route-r4 had 886 | signoff-r6 | 6a6db56 |
 | DRC | no rule beyond a stock block's | 705 markers of 11 rules in 126 of 630 windows | signoff-r4 | ee45349 |
-| LVS | clean | 396 shorts | signoff-r4 | ee45349 |
+| LVS | clean | every item passes (metal and vias traced to the cell pins, as the kit has no LVS deck; SRAMs as black boxes); route-r4 had 396 shorts | signoff-r6 | 6a6db56 |
 | instances | about 50,000 | 113,665 placed; 133,208 after the tree, hold repair and routing | place-r5, cts-r4, route-r4 | a52f435, cbcf085, ee45349 |
 | synthesized cells (locked plan: 100,000, 1.5 times allowed) | 150,000 logic cells | 106,141 at `N_CONV` = 8 | synthesis; signoff-r4 | 151e815, ee45349 |
 | utilization (cells and macros over the core) | 46 % at RTL freeze | 45.6 % at placement, 48.9 % after the tree (48.8 % in the final database of route-r4) | own check `utilization`, place-r6, cts-r6 | 1ce2e5b |
@@ -76,7 +76,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/organetto_gsp.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation (`tests/reset_xcheck.sh`, Icarus), the reference model's self-test and vector check, the scan shift simulation's self-test on a small netlist, the flow through placement with scan, `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.tcl`). On eight threads it took 31 minutes from a clean clone of 71430ea, and 44 minutes from one of ee45349 with the machine shared with a route, over the 20 minutes CI aims at.
+It runs `signoff run signoff/organetto_gsp.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation (`tests/reset_xcheck.sh`, Icarus), the reference model's self-test and vector check, the scan shift simulation's self-test on a small netlist, the flow through placement with scan, `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.tcl`). On eight threads it took 24 minutes 46 seconds from a clean clone of f98ca69, with the machine shared with sign-off runs.
 
 The whole sign-off, from a clean checkout to GDS:
 

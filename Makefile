@@ -14,7 +14,7 @@ SIGNOFF_CONFIG := signoff/organetto_gsp.toml
 PLACED_DB = $(FLOW_RESULTS)/3_place.odb
 
 # CONTINUOUS INTEGRATION
-ci: ci-function ci-reset refmodel scan-shift-selftest workload-duty workload-duty-selftest ci-early ci-floorplan
+ci: ci-function ci-reset refmodel scan-shift-selftest workload-duty workload-duty-selftest track-use-selftest ci-early ci-floorplan
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/function

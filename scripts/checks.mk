@@ -83,6 +83,9 @@ track-use:
 
 # A DEF without signal routes must fail.
 track-use-selftest:
-	@if python3 scripts/track_use.py tests/cases/track_use_no_nets.def --lef $(TRACK_LEF); then \
+	@mkdir -p $(CHECK_OUT)
+	@if python3 scripts/track_use.py tests/cases/track_use_no_nets.def --lef $(TRACK_LEF) > $(CHECK_OUT)/track_use_selftest.log; then \
 	  echo "track-use-selftest: passed on a DEF without signal routes"; exit 1; fi
+	@grep -q 'no NETS section' $(CHECK_OUT)/track_use_selftest.log || { \
+	  cat $(CHECK_OUT)/track_use_selftest.log; echo "track-use-selftest: failed for another reason"; exit 1; }
 	@echo "track-use-selftest: the DEF without signal routes fails as expected"

@@ -76,7 +76,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/organetto_gsp.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation (`tests/reset_xcheck.sh`, Icarus), the reference model's self-test and vector check, the scan shift simulation's self-test on a small netlist, the flow through placement with scan, `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.tcl`). On eight threads it took 24 minutes 46 seconds from a clean clone of f98ca69, with the machine shared with sign-off runs.
+It runs `signoff run signoff/organetto_gsp.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation (`tests/reset_xcheck.sh`, Icarus), the reference model's self-test and vector check, the scan shift simulation's self-test on a small netlist, the peak workload's macro duty check and its self-test, the track-use report's self-test, the flow through placement with scan, `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.tcl`). On eight threads it took 24 minutes 46 seconds from a clean clone of f98ca69, with the machine shared with sign-off runs.
 
 The whole sign-off, from a clean checkout to GDS:
 

@@ -115,7 +115,30 @@ LVS
 
 Every item of sign-off's LVS passes on the GDS of this route, against 396 shorts on route-r4; the pending row is removed. As the notes say, the kit has no LVS deck, so the check traces metal and vias to the cells' pins, and the SRAM macros are black boxes.
 
+DRC
+---
+
+::
+
+   FAIL  drc          3 of 4 items passed, 1227 s
+           fail pending/*: nothing fails under the pending row organetto_gsp:drc: remove the row
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeram_256x64, fakeregfile_128x64, fakeregfile_32x46
+           note: the deck ran on 126 of the die's 630 windows; --seed draws others
+           note: 118908 markers lie in 17 rules that stock blocks break too, and are not judged
+
+Every judged rule passes in the 126 windows that the deck ran on, against 11 rules failing in 126 windows on route-r4; the pending row is removed. The other 504 windows were not checked.
+
+Scan shift
+----------
+
+The chain list was read back from this database, following each chain from its ``scan_in`` port through buffers to the SI pins, because the ``scan_chains.tsv`` of the build belonged to a later placement. ``make scan-shift`` with that list on the final netlist:
+
+::
+
+   structure: 16 chains of 1356 to 1357 flops, 21708 scan flops in the netlist, 21708 listed, 8 reset synchroniser flops off the chains
+   scan_shift: PASS
+
 Not run
 -------
 
-clocks and drc (still running when this was written, see below if present), the function checks on this netlist, and the scan shift simulation. The ECO stage's result does not exist.
+clocks (still running at the end of the session), the function checks on this netlist, and the whole sign-off in one run. The ECO stage's result does not exist.

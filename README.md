@@ -21,12 +21,12 @@ The block is **not signed off**. It has been taken from RTL to GDS at full size,
 | hold in `func` and `shift` at SS, TT and FF, routed and extracted | met | before the ECO stage -56.6 ps at SS, -51.0 ps at FF (1,350 endpoints, TNS -4.5 ns), removal from `core_rst_n` -56.8 ps in `shift`; the ECO repaired hold to +10.0 ps with 2,797 buffers but was not routed; route-r4 had -126.7 ps and -101.7 ps | signoff-r6, eco-r2 | 6a6db56 |
 | port register skew and clock slew | 62.5 ps, 60 ps | 84.6 ps at SS (32 of 3,715 port registers), 139.8 ps at TT (70 pins) | signoff-r4 | ee45349 |
 | slew and capacitance | Liberty limits | 217 pins over slew at SS, 50 at FF, before the ECO stage's design repair; route-r4 had 886 | signoff-r6 | 6a6db56 |
-| DRC | no rule beyond a stock block's | 705 markers of 11 rules in 126 of 630 windows | signoff-r4 | ee45349 |
+| DRC | no rule beyond a stock block's | every judged rule passes in the deck's 126 of 630 windows; route-r4 had 705 markers of 11 rules | signoff-r6 | 6a6db56 |
 | LVS | clean | every item passes (metal and vias traced to the cell pins, as the kit has no LVS deck; SRAMs as black boxes); route-r4 had 396 shorts | signoff-r6 | 6a6db56 |
 | instances | about 50,000 | 113,665 placed; 133,208 after the tree, hold repair and routing | place-r5, cts-r4, route-r4 | a52f435, cbcf085, ee45349 |
 | synthesized cells (locked plan: 100,000, 1.5 times allowed) | 150,000 logic cells | 106,141 at `N_CONV` = 8 | synthesis; signoff-r4 | 151e815, ee45349 |
 | utilization (cells and macros over the core) | 46 % at RTL freeze | 45.6 % at placement, 48.9 % after the tree (48.8 % in the final database of route-r4) | own check `utilization`, place-r6, cts-r6 | 1ce2e5b |
-| scan | 16 chains, balanced within one flop; shift through every chain | 16 chains of 1,357 to 1,358 flops; the shift simulation passes on all 16 in the final netlist | `make scan-shift`, route-r4 | ee45349 |
+| scan | 16 chains, balanced within one flop; shift through every chain | 16 chains of 1,356 to 1,357 flops; the shift simulation passes on all 16 in the final netlist of route-r6 | `make scan-shift`, signoff-r6 | 6a6db56 |
 | RTL line and branch coverage | 90 % | lines 100 %, branches 99.5 % | signoff-r4 | ee45349 |
 | mutants caught | 85 % of all, 70 % in control | 30 of 30 (100 %), 17 of 20 in control (85 %); survivors 98, 102 and 103 listed in `runs/function.rst` | signoff-r4 | ee45349 |
 | gate-level bench on the synthesized and final netlists | every run passes | 22 of 22 items pass | signoff-r4 | ee45349 |

@@ -4,7 +4,7 @@ Organetto-GSP is the gather-scatter stream prefetcher and tile memory of a mobil
 
 ![Routed layout](runs/layout.png)
 
-The block is **not signed off**. It has been taken from RTL to GDS at full size, with scan, the clock tree, a detailed route that is not clean, and a whole sign-off run on that route (`runs/signoff-r4.rst`), so that every class of violation is known. Since then the grid has been rebuilt from an IR budget (estimated 2.10 % worst against 3.88 %), the placement spread, repair moved to global route, and the `rtl` check passes on synthesis. A route of that flow (route-r6) converged to 2 violations; its sign-off figures without the ECO stage are in `runs/signoff-r6.rst`, and rows that name no later run are still those of route-r4.
+The block is **not signed off**. The first whole sign-off run (`runs/signoff-r4.rst`) showed every class of violation. Since then the grid has been rebuilt from an IR budget, the placement spread, repair moved to global route, the `rtl` check passes on synthesis, and the router converges. On the route of route-r6, finished without the ECO stage, sign-off's routing, DRC and LVS checks pass and the scan shift passes on every chain; open are timing (setup -17.4 ps, hold -51.0 ps before the ECO stage, which could not route its changes in the session), VSS IR at 2.43 % against 2.4 %, the clock checks and slew (`runs/signoff-r6.rst`). Rows that name no later run are still those of route-r4.
 
 ## Targets and results
 
@@ -62,7 +62,7 @@ Closed: the specification and interface (`doc/`), the review tables, Murphi mode
 
 Open, each with its figure in `signoff/pending` and its cause in the run records. In the order we would take them:
 
-* Sign-off of the new grid and placement, and the last two router markers. The flow now places at a density of 0.45, builds the grid of grid-r1, repairs design rules, setup and a bounded share of hold at global route (`flow/grt_repair.tcl`), and lets the router run up to 16 iterations; route-r6 converged to 2 M5 spacing markers between the `core_clk` pin, whose net has the tree's double spacing, and its neighbouring pins, which the pin placement now keeps two tracks away (`runs/route-r6.rst`); not yet routed.
+* The ECO stage at full size. On route-r6 sign-off's routing, DRC and LVS pass, and setup and hold miss by 17.4 and 51.0 ps before the ECO stage (`runs/signoff-r6.rst`). The ECO repaired both to the margins, but its legalization touched 25,748 nets, which could not be routed again within the session (`runs/eco-r2.rst`). The router's two markers at the `core_clk` pin, which sign-off does not count, are now kept apart by the pin placement.
 * Hold repair. Ordering each scan chain by clock arrival did not cut the hold buffers (cts-r6), because the derate acts on clock paths that the gated and ungated trees do not share (`runs/cts-skew-r1.rst`). The flow now orders each chain by clock gate and leaf, which in a trial of the tree stage (cts-r7) repaired hold completely with 10,459 buffers instead of 15,397, 229 of them in front of scan inputs instead of 7,155; the flow has not yet routed such a tree.
 * Clock skew between gated and ungated branches (140 ps at SS in route-r4), which breaks the port register skew limit and the clock slew limit and drives the hold repair. The tree is still built as in cts-r4.
 * Hold from and to `lite_clk`, which the flow cannot repair with both corners loaded (the specification, Clock tree), and hold at the first flop of each chain and at the west pass-through stage, from input ports whose budget the flow's timing does not let repair meet.

@@ -2,7 +2,7 @@
 
 Organetto-GSP is the gather-scatter stream prefetcher and tile memory of a mobile GPU shader core. It takes 16-lane gather groups from the load unit, fetches the 64-byte lines they touch from L2 over AXI4, merges requests to the same line, converts each lane from FP32, FP16, UNORM8 or SNORM8 to FP32 and writes it into a 16 KB tile memory that the shader reads and writes through its own eight-bank port. It also carries the texture unit's 272-bit return bus through two fixed pipeline stages. The block is one flat hardened level in ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 100 C), with 14 SRAM macros.
 
-![Routed layout](runs/layout.png)
+![Routed layout of route-r6](runs/layout.png)
 
 The block is **not signed off**. The first whole sign-off run (`runs/signoff-r4.rst`) showed every class of violation. Since then the grid has been rebuilt from an IR budget, the placement spread, repair moved to global route, the `rtl` check passes on synthesis, and the router converges. On the route of route-r6, finished without the ECO stage, sign-off's routing, DRC and LVS checks pass and the scan shift passes on every chain; open are timing (setup -17.4 ps, hold -51.0 ps before the ECO stage, which could not route its changes in the session), VSS IR at 2.43 % against 2.4 %, the clock checks and slew (`runs/signoff-r6.rst`). Rows that name no later run are still those of route-r4.
 
@@ -14,7 +14,7 @@ The block is **not signed off**. The first whole sign-off run (`runs/signoff-r4.
 | last beat to first tile write | at most 7 edges | 7 (fence at 8) | bench `+test=interleave`, `+test=formats` | 151e815 |
 | placed setup slack at SS and FF, with OCV and uncertainty (ideal clocks) | no worse than -62 ps (5 % of the period) | -9.3 ps, TNS -92.3 ps | place-r5 | a52f435 |
 | setup slack after the clock tree (placement parasitics, SS and FF) | met | -4.9 ps (TNS -18.5 ps); +10.1 ps in cts-r4 | cts-r6 | 1ce2e5b |
-| hold slack after the clock tree (placement parasitics, SS and FF, `lite_clk` left to sign-off) | met | -72.4 ps, TNS -5.9 ns after 15,397 hold buffers, with the chains ordered by clock arrival | cts-r6 | 1ce2e5b |
+| hold slack after the clock tree (placement parasitics, SS and FF, `lite_clk` left to sign-off) | met | +9.8 ps after 10,459 hold buffers with the chains ordered by clock gate and leaf (cts-r7, a trial of the tree stage, setup -6.0 ps); -72.4 ps after 15,397 with the chains ordered by arrival (cts-r6) | cts-r7, cts-r6 | 5256f07, 1ce2e5b |
 | global route overflow, M2 to M7 | 0 | 0 on every layer, highest use M2 at 43.1 % (1.44 m of wire) with the lower density and the new grid | route-r6 (first global route) | 1ce2e5b |
 | detailed route violations | 0 | sign-off's routing check passes (no marker, open or short); the router kept 2 markers of the clock net's double spacing at the `core_clk` pin. 16 iterations in 85 minutes, 44.1 GB peak without swap; route-r4 had 9,787 after its two | route-r6, signoff-r6 | 6a6db56 |
 | setup in `func` and `shift` at SS, TT and FF, routed and extracted | met | -17.4 ps at SS in `func` (51 endpoints, TNS -0.32 ns) before the ECO stage, which repaired it to +10.8 ps but could not route its changes in the session; route-r4 had -304.0 ps | signoff-r6, eco-r2 | 6a6db56 |
@@ -36,6 +36,7 @@ The block is **not signed off**. The first whole sign-off run (`runs/signoff-r4.
 | power in the workload run | reported | 83.6 mW over the peak window of the workload (58.1 mW in the macros) | signoff-r6 | 6a6db56 |
 | static IR drop per rail at the workload's power | 2.4 % (3 % at 1.25 times) | VDD 2.08 % (14.6 mV) at the tag macro, VSS 2.43 % (17.0 mV) at a clock buffer in the south-east bank channel, at 83.6 mW of the peak workload; 2.60 % and 3.04 % at 1.25 times (own check `ir_125`, maps `runs/ir_vdd.png`, `runs/ir_vss.png`); route-r4 had 3.88 % and 3.79 % | signoff-r6 (route-r6 without the ECO stage) | 6a6db56 |
 | static IR drop per rail at 79.4 mW, new grid, estimate at placement (not sign-off) | 2.4 % | VDD 1.93 % (13.5 mV), VSS 2.10 % (14.7 mV) at the tag macros | `flow/ir_estimate.tcl`, grid-r1 | e614940 |
+| static IR drop per rail with core M5 at 5.4 um, estimate on the route of route-r6 with sign-off's instance power (not sign-off) | 2.4 % | VDD 13.7 mV, VSS 14.7 mV (estimate 4 % below sign-off on the same database), worst at the tag macro | `flow/ir_estimate.tcl`, grid-r2 | eba4b1f |
 | SRAM duty in the peak workload (RTL) | every macro active as far as the design allows | line buffers 90.8 % and 67.4 %, tags 99.0 %, waiters 44.8 % and 1.4 %, tile banks 92.3 % | `make workload-duty`, workload-r1 | ce464d2 |
 | RTL against the final netlist (sign-off `rtl`) | every register and macro input matches | every item passes on the synthesized netlist, with the 33 flops that synthesis ties high listed | rtlcheck-r2 | 80f8dcf |
 
